@@ -117,12 +117,14 @@ The outline is a 3:2 rectangle sized so that the synthesized standard-cell area 
 
 The macros stand in two rows of five, one column per table in data-flow order from west to east: levels 1 to 4, then the PPT (north) and XAT (south). Bank 0 of each level is in the north row (R0) and bank 1 in the south row (MX), so that the RW port pins and most address pins of both rows face the central channel. Columns are 60 um apart, so the row is 5 x 479.78 + 4 x 60 = 2,639 um wide. Lane A's read data, ``clk1``, ``addr1[0]`` and ``csb1`` sit on each macro's outer edge, and ``dout1`` may drive only 27.6 fF (about 118 um of met3), so strips of placement rows at least 50 um deep run along the north and south edges. Lane A's capture registers and far-side address drivers sit in them, within 100 um of their pins. The channel is then 1,870 - 2 x 397.5 - 2 x 60 = 955 um high and holds the pipeline, from the input registers at its west end to the output registers at its east end, with the root and config registers at the west end between the lanes.
 
-Header inputs are on the west edge and outputs on the east edge, spread over the whole edge on met3: the 690 output pins need about 940 um at two tracks each. The ring, clock, reset and scan pins are on the south edge, with ``clk`` at a column gap near the middle. Signals route on met1 to met4, and met4 and met5 carry the power grid.
+Header inputs are on the west edge and outputs on the east edge, on met3 and within the channel's height, so that no header net has to pass beside a macro row. The 690 output pins then stand 1.3 um apart, about two met3 tracks each, over the 907 um between the macro halos. The ring, clock, reset and scan pins are on the south edge, with ``clk`` at a column gap near the middle. Signals route on met1 to met4, and met4 and met5 carry the power grid.
+
+Each header stage's clock gate and its 275 to 290 flops are placed together in a box of their own, about 40 um wide and filled to 55%. Lane A's fifteen boxes stand in the north half of the channel and lane B's in the south half, each box 390 um high, one every 173 um from the west edge in stage order, and 60 um clear of the macros' channel-side pins. A stage passes 275 nets east to the next, and met3 is the only horizontal layer free of the grid and the cells' pins, so a band must span half the channel. The box keeps each gate's own tree to two or three levels. The rest of the logic is placed at a density of 0.3, since the root's register file and the config registers beside it route mostly east and west.
 
 Clocks
 ------
 
-``clk`` reaches about 13,000 flops and the 20 clock pins of the ten macros. The farthest sink is about 3.1 mm from the pin, and insertion delay must stay at or below 3.5 ns with skew at or below 0.6 ns at ss. The tree is therefore designed: a trunk from the south pin into the channel, then balanced branches along the channel and into the column gaps, with the macros' pins on the register tree. It aims at 3.0 ns and 0.45 ns, which also keeps the port registers within 0.5 ns of the mean arrival. Consecutive stages of the header delay line take their clock gates from one local branch, because hold at ff with 50 ps uncertainty binds where one flop feeds the next directly. ``ring_clk`` has a small tree at the south edge.
+``clk`` reaches about 13,000 flops and the 20 clock pins of the ten macros. The farthest sink is about 3.1 mm from the pin, and insertion delay must stay at or below 3.5 ns with skew at or below 0.6 ns at ss. The tree is therefore designed. A ``clkbuf_16`` at the south pin drives a trunk up the column gap to the channel root, which drives the register branch and a gate root. The register branch, the gate root's net to the 32 clock gates and each gate's own net get balanced trees from the tree builder, and buffer stages ahead of the earlier branch bring the mean arrivals of the gated and free registers together. The macros' clock pins, and any register that the tree builder hangs above the leaves, join the nearest leaf of the register tree. The trunk carries a rule of twice the width and spacing. It aims at 3.0 ns and 0.45 ns, which also keeps the port registers within 0.5 ns of the mean arrival. Consecutive stages of the header delay line should take their clock gates from one local buffer, because hold at ff with 50 ps uncertainty binds where one flop feeds the next directly. The flow reports how many of the 28 pairs do. ``ring_clk`` has a small tree at the south edge.
 
 Power
 -----

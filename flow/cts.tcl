@@ -69,7 +69,7 @@ foreach inst $macros {
 # trunk
 # clk enters at the column gap nearest the middle of the south edge. The port
 # buffer drives the trunk up the gap to the channel root, which feeds the
-# register branch at the middle of the core and the gate branch of each half.
+# register branch at the middle of the core and the gate root.
 # Every clkbuf stage costs 0.35 to 0.5 ns at ss, and a trunk net that also
 # spans the channel slowed its loads by 0.6 ns, so the root stands at the end
 # of the gap.
@@ -93,86 +93,20 @@ foreach iterm [$clock_net getITerms] {
 puts "trunk: [llength $gates] clock gates, [llength [[output_net $register_driver] getITerms]] pins on the register branch"
 
 # gate branch
-# A header stage's flops feed the next stage's directly. The gates of
-# consecutive stages that stand within 300 um of the first of them share one
-# group buffer, so that their uncommon clock path is the gates and their own
-# trees. The two output gates form one group. Each half of the channel has a
-# buffer that drives its groups.
+# The 32 gates hang on a tree of their own, built with the branch trees below
+# from a gate root beside the channel root. The header bands put consecutive
+# stages 173 um apart, so that the tree builder's clusters give neighbouring
+# stages one local buffer, which is reported below. Group buffers and a
+# driver for each band half, in place of this tree, made the gated registers
+# 0.3 ns later.
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-set groups {}
-set grouped {}
-foreach lane {u_header_a u_header_b} {
-    set by_stage {}
-    foreach gate $gates {
-        if {[string match $lane/* [$gate getName]] && [regexp {g_stage\\?\[(\d+)\\?\]\.u_gate} [$gate getName] -> number]} {
-            dict set by_stage $number $gate
-        }
-    }
-    if {[dict size $by_stage] == 0} { error "no header stage gate found under $lane" }
-    set group {}
-    foreach number [lsort -integer [dict keys $by_stage]] {
-        set gate [dict get $by_stage $number]
-        if {[llength $group]} {
-            lassign [centre [lindex $group 0]] first_x first_y
-            lassign [centre $gate] x y
-            if {abs($x - $first_x) + abs($y - $first_y) > 300} {
-                lappend groups $group
-                set group {}
-            }
-        }
-        lappend group $gate
-        lappend grouped $gate
-    }
-    lappend groups $group
-}
-set others {}
-foreach gate $gates {
-    if {$gate ni $grouped} { lappend others $gate }
-}
-if {[llength $others]} { lappend groups $others }
-
-set halves {west {} east {}}
-set index 0
-foreach group $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach gate $group {
-        lassign [centre $gate] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    dict lappend halves [expr {$x < $centre_x ? "west" : "east"}] [list $index $x $y $group]
-    incr index
-}
-set gate_drivers {}
-foreach half {west east} {
-    set members [dict get $halves $half]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-        set sum_x [expr {$sum_x + [lindex $member 1]}]
-        set sum_y [expr {$sum_y + [lindex $member 2]}]
-    }
-    set driver [add_buffer clk_gates_$half $clock_master [output_net $root] \
-        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    lappend gate_drivers $driver
-    foreach member $members {
-        lassign $member number x y group
-        set buffer [add_buffer clk_gate_group$number $clock_master [output_net $driver] $x $y]
-        set names {}
-        foreach gate $group {
-            [$gate findITerm CLK] connect [output_net $buffer]
-            lappend names [$gate getName]
-        }
-        puts "[$buffer getName] ($half): [join $names {, }]"
-    }
-}
+set gate_root [add_buffer clk_gates $clock_master [output_net $root] [expr {$pin_x - 5}] [expr {$channel_y + 2.72}]]
+foreach gate $gates { [$gate findITerm CLK] connect [output_net $gate_root] }
+set gate_drivers [list $gate_root]
 
 # branch trees
 # Each listed net gets a balanced tree of its own: the register branch, every
@@ -180,6 +114,7 @@ foreach half {west east} {
 set tree_nets [list [[output_net $register_driver] getName]]
 foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
 lappend tree_nets [[output_net [port_buffer ring_clk]] getName]
+lappend tree_nets [[output_net $gate_root] getName]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -228,8 +163,8 @@ set free_pins [sink_pins [output_net $register_driver]]
 puts "registers: [llength $gated_pins] gated, [llength $free_pins] free"
 
 # branch balance
-# The gated registers sit a group buffer, a clock gate and a tree of their own
-# below the trunk, the free registers only their tree. The earlier side is
+# The gated registers sit below the gates' tree, a clock gate and a tree of
+# their own, the free registers below their tree alone. The earlier side is
 # delayed at its drivers by buffer stages until the two means agree within
 # half a stage.
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
@@ -261,46 +196,113 @@ set names {}
 foreach driver $early { lappend names [$driver getName] }
 puts "delay stages ahead of [join $names {, }]: $stages"
 
-# macro clock pins on the register tree
-# Each pin joins the register leaf whose driver is nearest to it, so that it
-# is clocked with the registers around it.
-proc collect_leaves {net} {
-    set found {}
-    set drives_registers 0
+# gates of consecutive stages
+# The delay line's hold margin needs consecutive stages on one local buffer.
+proc gate_driver {gate} {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set shared 0
+set pairs 0
+foreach lane {u_header_a u_header_b} {
+    set by_stage {}
+    foreach gate $gates {
+        if {[string match $lane/* [$gate getName]] && [regexp {g_stage\\?\[(\d+)\\?\]\.u_gate} [$gate getName] -> number]} {
+            dict set by_stage $number [gate_driver $gate]
+        }
+    }
+    for {set number 0} {$number < [dict size $by_stage] - 1} {incr number} {
+        incr pairs
+        if {[dict get $by_stage $number] eq [dict get $by_stage [expr {$number + 1}]]} { incr shared }
+    }
+}
+puts "consecutive header stages on one local buffer: $shared of $pairs"
+
+# leaves of the register tree
+# A leaf is a net whose driver feeds no other buffer. The macro clock pins
+# join the leaf whose driver is nearest to them, and so does each register
+# that the tree builder hung on a net above the leaves, where it is clocked
+# over 0.15 ns ahead of the median leaf.
+proc is_buffer {inst} {
+    return [expr {[$inst findITerm X] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+proc tree_nets {net} {
+    set nets [list $net]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[$inst findITerm X] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
-            lappend found {*}[collect_leaves [output_net $inst]]
-        } else {
-            set drives_registers 1
-        }
+        if {[is_buffer $inst]} { lappend nets {*}[tree_nets [output_net $inst]] }
     }
-    if {$drives_registers} { lappend found $net }
-    return $found
+    return $nets
 }
-set leaves [collect_leaves [output_net $register_driver]]
-foreach iterm $macro_pins {
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc net_arrival {net} {
+    set pin [get_pins [[driver $net] getName]/X]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [expr {[$path arrival] * 1e9}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaves {}
+set arrivals {}
+set upper {}
+foreach net [tree_nets [output_net $register_driver]] {
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { incr buffers }
+    }
+    if {$buffers == 0} {
+        lappend leaves $net
+        lappend arrivals [net_arrival $net]
+    } else {
+        lappend upper $net
+    }
+}
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+
+set stragglers $macro_pins
+foreach net $upper {
+    if {$net eq [output_net $register_driver] || [net_arrival $net] > $median - 0.15} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![is_buffer [$iterm getInst]]} { lappend stragglers $iterm }
+    }
+}
+foreach iterm $stragglers {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    } else {
+        lassign [centre [$iterm getInst]] pin_x pin_y
+    }
     set best ""
     set best_distance 1e12
     foreach net $leaves {
-        foreach load [$net getITerms] {
-            if {![$load isOutputSignal]} continue
-            lassign [centre [$load getInst]] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+        lassign [centre [driver $net]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
     $iterm connect $best
     puts [format "%s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] $best_distance]
 }
+
+puts [format "leaf median %.3f ns, %d registers and macro pins moved to a leaf" $median [llength $stragglers]]
 
 # legalization of the tree
 detailed_placement
@@ -324,7 +326,7 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 30
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set_thread_count 8
+set_thread_count 2
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

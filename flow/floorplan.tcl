@@ -233,8 +233,11 @@ foreach {edge layer} {west met3 east met3 south met2} {
                 -pin_size {0.28 1.0} -force_to_die_boundary
         }
     } else {
+        # The header pins stay within the channel's height. Spread over the
+        # whole edge, the pins beside the macro rows reached the channel only
+        # through the 67 um east margin, and global routing overflowed there.
         set x [expr {$edge eq "west" ? 0 : $die_width}]
-        set spots [spread $ports [expr {$die_height - $edge_margin}] $edge_margin]
+        set spots [spread $ports [expr {$north_y - $halo}] [expr {$south_top + $halo}]]
         foreach port $ports spot $spots {
             place_pin -pin_name $port -layer $layer -location [list $x [on_track $layer $spot]] \
                 -pin_size {1.0 0.3} -force_to_die_boundary

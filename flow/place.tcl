@@ -110,9 +110,123 @@ if {$steps eq "global"} {
     puts $findings
     if {[string trim $findings] ne ""} { error "check_setup found unconstrained or unclocked timing points" }
 
+    # header stage boxes
+    # Left to the placer, the 275 to 290 flops behind one header stage gate
+    # spread over up to 1.0 x 0.8 mm, since the delay line's bits hang only on
+    # each other, and the gate then needed three or four tree levels below it
+    # (5.25 ns latest arrival and 1.35 ns skew at ss). Each stage's gate and
+    # flops are packed into a box of their own, filled to 55%, in one band for
+    # each lane along the channel: lane A in the north half, lane B in the
+    # south half, 60 um clear of the macros' channel-side pins. The stages
+    # follow the data from west to east, and the last pitch is left to the
+    # rewrite and output registers. Every stage passes 275 nets east through
+    # its band, and met3 is the only free horizontal layer, so the band spans
+    # its half of the channel. At 40 and 72 rows, global routing overflowed
+    # in the bands by 13,000 and 10,800. Fences (dbRegion) stopped the placer with
+    # GPL-0305, so the boxes are filled after global placement, and
+    # legalization moves the other cells out of them.
+    proc stage_boxes {} {
+        set block [ord::get_db_block]
+        set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        set row [expr {round(2.72 * $dbu)}]
+        set site [expr {round(0.46 * $dbu)}]
+        set south_top 0
+        set north_bottom [expr {1 << 40}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$inst getOrient] eq "MX"} {
+                set south_top [expr {max($south_top, [$box yMax])}]
+            } else {
+                set north_bottom [expr {min($north_bottom, [$box yMin])}]
+            }
+        }
+        set core [$block getCoreArea]
+        set stages 15
+        set clearance [expr {round(60.0 * $dbu)}]
+        set middle [expr {($south_top + $north_bottom) / 2}]
+        set rows [expr {($middle - $south_top - $clearance - round(10.0 * $dbu)) / $row}]
+        set height [expr {$rows * $row}]
+        set pitch [expr {(([$core xMax] - [$core xMin]) / ($stages + 1)) / $site * $site}]
+        set boxes {}
+        foreach lane {u_header_a u_header_b} {
+            set by_stage {}
+            foreach inst [$block getInsts] {
+                if {[string match $lane/* [$inst getName]] && [$inst findITerm GCLK] ne "NULL" &&
+                    [regexp {g_stage\\?\[(\d+)\\?\]} [$inst getName] -> number]} {
+                    dict set by_stage $number $inst
+                }
+            }
+            if {[dict size $by_stage] != $stages} { error "$lane has [dict size $by_stage] stage gates, not $stages" }
+            if {$lane eq "u_header_a"} {
+                set top [expr {($north_bottom - $clearance - [$core yMin]) / $row * $row + [$core yMin]}]
+                set bottom [expr {$top - $height}]
+            } else {
+                set bottom [expr {($south_top + $clearance - [$core yMin] + $row - 1) / $row * $row + [$core yMin]}]
+            }
+            foreach number [lsort -integer [dict keys $by_stage]] {
+                set gate [dict get $by_stage $number]
+                set members [list $gate]
+                foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                    if {[$iterm getInst] ne $gate} { lappend members [$iterm getInst] }
+                }
+                set area 0.0
+                foreach inst $members {
+                    set master [$inst getMaster]
+                    set area [expr {$area + ([$master getWidth] + 2 * $site) * double([$master getHeight])}]
+                }
+                set width [expr {int(ceil($area / 0.55 / $height / $site)) * $site}]
+                if {$width > $pitch} { error "$lane stage $number needs [expr {$width / $dbu}] um, more than its pitch" }
+                set left [expr {[$core xMin] + round(10.12 * $dbu) + $number * $pitch}]
+                lappend boxes [list [string range $lane 2 end]_stage$number $left $bottom $width $rows $members]
+            }
+        }
+        return $boxes
+    }
+
+    # Each box is filled in columns of one cell a row, the members taken in
+    # the order of their placed height, so that a bit keeps its side of the
+    # box towards the logic that reads it.
+    proc pack_stages {boxes} {
+        set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        set row [expr {round(2.72 * $dbu)}]
+        set site [expr {round(0.46 * $dbu)}]
+        set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
+        set total 0
+        foreach box $boxes {
+            lassign $box name left bottom width rows members
+            set placed {}
+            foreach inst $members { lappend placed [list [lindex [$inst getLocation] 1] $inst] }
+            set columns [expr {int(ceil([llength $members] / double($rows)))}]
+            set step [expr {$width / $columns / $site * $site}]
+            set k 0
+            foreach entry [lsort -integer -index 0 $placed] {
+                set inst [lindex $entry 1]
+                set y [expr {$bottom + ($k % $rows) * $row}]
+                $inst setOrient [expr {(($y - $core_bottom) / $row) % 2 ? "MX" : "R0"}]
+                $inst setLocation [expr {$left + ($k / $rows) * $step}] $y
+                incr k
+            }
+            incr total $k
+            puts [format "box %s: %d cells, %.1f x %.1f um at (%.1f, %.1f)" $name $k [expr {$width / double($dbu)}] \
+                [expr {$rows * $row / double($dbu)}] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
+        }
+        puts "header stage boxes: $total cells"
+    }
+
     # global placement
+    # The root's entry muxes overflowed global routing around them by 13,000
+    # at a density of 0.5, also with routability-driven spreading, since met1
+    # gives the router little horizontal room beside the cells' pins. The
+    # cells take 17% of the free core, so a density of 0.3 costs little wire.
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    global_placement -density 0.55 -pad_left 1 -pad_right 1
+    global_placement -density 0.3 -pad_left 1 -pad_right 1 -routability_driven
+
+    set boxes [stage_boxes]
+    pack_stages $boxes
+    foreach box $boxes {
+        foreach inst [lindex $box end] { $inst setPlacementStatus PLACED }
+    }
 
     # release the lane A capture registers that the floorplan held in the strips
     foreach inst [$block getInsts] {

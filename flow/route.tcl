@@ -10,19 +10,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Signals stay on met1 to met4, since met4 and met5 carry the grid, and the
-# clock tree on met3 and met4. Vertical tracks are short beside the macro
-# rows: the east pins alongside them reach the channel through a 67 um
-# margin, and the gaps carry the outer strips' nets. With 0.45, 0.35 and 0.1
-# on met1 to met3 global routing overflowed by 6,456 (most of it vertical,
-# beside and over the XAT), with 0.3, 0.1, 0.1 and 0 by 1,252. The vertical
-# layers therefore keep their full capacity. With met1 at 0.15 the first
-# pass of detailed routing left 128,000 markers, 65,000 of them met1 shorts,
-# so met1 keeps a high derate and its horizontal load moves to met3.
+# clock tree on met3 and met4. The first pass put the east output pins beside
+# the macro rows, where they reached the channel through a 67 um margin, and
+# with 0.45, 0.35 and 0.1 on met1 to met3 global routing overflowed by 6,456
+# there and over the south row. Lowering the adjustments to 0.15 and then 0.5
+# on met1 alone, with every other track given to the global router, gave no
+# overflow but 128,000 and 99,000 markers after the first detailed pass: the
+# detailed router cannot place what the global router promised. The header
+# pins now stay within the channel's height, and the vertical layers keep
+# their usual reserve. Met3 is the only free horizontal layer, so met1 keeps
+# three quarters of its tracks: with 0.45 the root and config registers
+# overflowed by 18,000 horizontally, with 0.25 by 2,500 before repair.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
 
 proc antenna_count {} {
     sta::redirect_string_begin

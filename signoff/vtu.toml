@@ -1,6 +1,9 @@
 include = "signoff/vtu.limits.toml"
 design = "design.json"
 
+# 40,000 cells and ten macros on 5.2 mm2: every tool gets three times its usual time
+patience = 3
+
 # a stage's database can be judged before the flow ends: -D odb=build/flow/scan.odb
 [vars]
 odb = "build/flow/final.odb"
