@@ -22,7 +22,7 @@ proc place_at {inst x y} {
 
 proc add_buffer {name master input_net x y} {
     set inst [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net

@@ -66,3 +66,33 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 127,891 markers after pass 0
      -
      - First pass: clock tree and global route
+   * - second pass, clock tree
+     - ``f8d1ccb``
+     - clock tree and repair
+     - +0.300
+     - 0
+     - +0.068 (ff)
+     - not run
+     - not run
+     -
+     - Second pass: pins, header bands, placement density and clock tree
+   * - second pass, global route
+     - ``f8d1ccb`` and the routing changes recorded there
+     - global route, timing repair, global route again
+     - -0.975
+     - -1.085
+     - +0.037 (ff)
+     - 2,257 in 984 gcells
+     - not run
+     - 52% utilization
+     - Second pass: pins, header bands, placement density and clock tree
+   * - second pass, detailed route and fill
+     - ``f8d1ccb`` with the routing changes recorded there
+     - detailed route, fill, GDS, views
+     - -1.075
+     - -1.241
+     - +0.020 (ff)
+     - 2,257 in 984 gcells at global route
+     - 0 router markers; DRC not finished
+     - 0.694
+     - Second pass: pins, header bands, placement density and clock tree
