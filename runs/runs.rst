@@ -93,6 +93,6 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - -1.241
      - +0.020 (ff)
      - 2,257 in 984 gcells at global route
-     - 0 router markers; DRC not finished
+     - 0 router markers, LVS clean, DRC not finished
      - 0.694
      - Second pass: pins, header bands, placement density and clock tree

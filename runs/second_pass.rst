@@ -125,8 +125,10 @@ The groups ran separately on the renamed database (``-D odb=build/flow/final_nam
      - pass
    * - record
      - error, ``runs/signoff.csv`` has no row
-   * - drc, lvs
-     - not finished when this record was written
+   * - lvs
+     - pass, 10 of 10 items, the SRAMs as black boxes, 1,360 s
+   * - drc
+     - not finished: the kit deck had reached line 572 of 912 after 40 minutes when the session's runs ended
 
 The project's own checks on the routed database: the scan shift through all 17 chains passes, the four-state check passes, the kit view check passes, the floorplan check passes, and the clock report fails with 4.627 ns and 0.890 ns at ss with the flow's extraction (98% of sinks between 3.80 and 4.57 ns).
 

@@ -8,7 +8,7 @@ The picture is the routed and filled database of the second pass (`build/flow/fi
 
 ## Targets and results
 
-Figures come from these runs. Bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants` on the second pass's sources. Layout, logic and timing: `signoff run --only layout`, `--only logic,gatesim` and `--only timing` on the second pass's routed database (`-D odb=build/flow/final_named.odb`, see the run record). Clock insertion and skew: `scripts/clock_report.tcl` with the flow's own extraction at ss. DRC and LVS had not finished when this was written.
+Figures come from these runs. Bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants` on the second pass's sources. Layout, logic and timing: `signoff run --only layout`, `--only logic,gatesim` and `--only timing` on the second pass's routed database (`-D odb=build/flow/final_named.odb`, see the run record). Clock insertion and skew: `scripts/clock_report.tcl` with the flow's own extraction at ss. LVS: `signoff run --only decks`, whose DRC had not finished when the session's runs ended.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -24,7 +24,8 @@ Figures come from these runs. Bench, coverage and mutants: `signoff run --only l
 | outline | 3:2 at 45% | core 2,771.5 x 1,846.9 um at 45.0%, 51.8% after routing | met |
 | routing (met1 to met4), opens and shorts | none | 0 markers after 9 passes, no open or short | met |
 | antennas | none | 2,302 nets | missed, open |
-| DRC, LVS | clean | not finished | open |
+| LVS | clean | clean (10 of 10 items, macros as black boxes) | met |
+| DRC | clean | not finished (deck at line 572 of 912 after 40 minutes) | open |
 | equivalence, RTL match, structure, crossings, gatesim | pass | pass | met |
 | scan shift, 17 chains | every bit | every bit, 17 chains | met (own script) |
 | four-state reset check | no unknown control output | 0 of 327 cycles | met (own script) |
@@ -34,9 +35,9 @@ Figures come from these runs. Bench, coverage and mutants: `signoff run --only l
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size, the constraints of both modes, synthesis, floorplan, power grid, placement, scan stitching of 17 chains, a designed clock tree, global and detailed routing with no router marker, fill, GDS, the hand-off views, and the CI checks below. Of the sign-off checks run on the routed database, placement, macros, grid, routing, power, IR, size, structure, equivalence, RTL match, crossings, gatesim, parasitics, corners, sdc, constrained and exceptions pass. Nothing is signed off.
+Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size, the constraints of both modes, synthesis, floorplan, power grid, placement, scan stitching of 17 chains, a designed clock tree, global and detailed routing with no router marker, fill, GDS, the hand-off views, and the CI checks below. Of the sign-off checks run on the routed database, placement, macros, grid, routing, power, IR, size, structure, equivalence, RTL match, crossings, gatesim, parasitics, corners, sdc, constrained, exceptions and LVS pass. Nothing is signed off.
 
-Open, each with its figure and cause in `signoff/pending`: setup at ss (two level-to-level endpoints), slew and capacitance, the `ring_clk` slew, antennas, clock insertion delay and skew, DRC and LVS (not finished), the sign-off record, and the RTL freeze. The root's register file and the config registers beside it leave global routing about 1,000 gcells over capacity, mostly on the two horizontal layers, and that congestion is behind the setup, slew and antenna misses. The next pass needs a post-route repair stage, antenna repair that does not reroute through the global router, and a placement of the root that keeps it off the level-to-level routes.
+Open, each with its figure and cause in `signoff/pending`: setup at ss (two level-to-level endpoints), slew and capacitance, the `ring_clk` slew, antennas, clock insertion delay and skew, DRC (not finished), the sign-off record, and the RTL freeze. The root's register file and the config registers beside it leave global routing about 1,000 gcells over capacity, mostly on the two horizontal layers, and that congestion is behind the setup, slew and antenna misses. The next pass needs a post-route repair stage, antenna repair that does not reroute through the global router, and a placement of the root that keeps it off the level-to-level routes.
 
 This pass's database was built partly by hand, which the run record states: the detailed-routing half of `flow/route.tcl` was run directly after its antenna rounds were taken out, and the clock buffers' output nets were renamed afterwards by `flow/rename_nets.tcl`, since they shared their drivers' names and Yosys could not read the netlist. `flow/cts.tcl` now names them so itself. A clean `make signoff` has not been run on this commit.
 
