@@ -27,7 +27,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common.sdc
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
-.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route eco final gds views flow-check check-clock check-clock-case check-kit check-floorplan clean-flow FORCE
+.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-kit check-floorplan clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -40,6 +40,7 @@ scan: $(FLOW)/scan.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+antenna: $(FLOW)/antenna.odb
 eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
@@ -127,7 +128,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.hash | $(FLOW)/scan.odb
 
 # routing
 $(FLOW)/grt.hash: $(FLOW)/cts.hash FORCE
-	$(call stamp,$< flow/route.tcl)
+	$(call stamp,$< flow/route.tcl flow/routing.tcl)
 
 $(FLOW)/grt.odb: export ROUTE_STEPS = global
 $(FLOW)/grt.odb: $(FLOW)/grt.hash | $(FLOW)/cts.odb
@@ -138,11 +139,17 @@ $(FLOW)/route.odb: $(FLOW)/grt.hash | $(FLOW)/grt.odb
 	$(call run_openroad,flow/route.tcl,route)
 	$(call timing,route,$(FLOW)/route)
 
-# repair on the routed database, and antennas
-$(FLOW)/eco.hash: $(FLOW)/grt.hash FORCE
+# antennas, then repair on the routed database
+$(FLOW)/antenna.hash: $(FLOW)/grt.hash FORCE
+	$(call stamp,$< flow/antenna.tcl)
+
+$(FLOW)/antenna.odb: $(FLOW)/antenna.hash | $(FLOW)/route.odb
+	$(call run_openroad,flow/antenna.tcl,antenna)
+
+$(FLOW)/eco.hash: $(FLOW)/antenna.hash FORCE
 	$(call stamp,$< flow/eco.tcl)
 
-$(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/route.odb
+$(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/antenna.odb
 	$(call run_openroad,flow/eco.tcl,eco)
 
 # fill, final database, DEF and GDS

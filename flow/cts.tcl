@@ -85,10 +85,59 @@ set register_driver [add_buffer clk_registers $clock_master [output_net $root] $
 # strip below the south row, and the ring tree is built from there. It is a
 # buf_16, since the tree builder skips a net driven by one of its own clock
 # buffers (CTS-0105), which left 230 ring_clk pins on one net at 1.76 ns.
+# The lane A capture registers fill the strip, and legalization moved the
+# wider buffer 570 um away, to the column gap at the channel. It now takes
+# the nearest free stretch of row.
+proc free_spot {master x y skip} {
+    set width [$master getWidth]
+    set target_x [expr {round($x * $::dbu)}]
+    set target_y [expr {round($y * $::dbu)}]
+    set occupied {}
+    foreach inst [$::block getInsts] {
+        if {$inst eq $skip || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {abs([$box yMin] - $target_y) > 200 * $::dbu} continue
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set best {}
+    set best_distance 1e15
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        if {abs($row_y - $target_y) > 200 * $::dbu} continue
+        set site [[$row getSite] getWidth]
+        set start [$box xMin]
+        set intervals [expr {[dict exists $occupied $row_y] ? [lsort -integer -index 0 [dict get $occupied $row_y]] : {}}]
+        lappend intervals [list [$box xMax] [$box xMax]]
+        foreach interval $intervals {
+            lassign $interval left right
+            set left [expr {min($left, [$box xMax])}]
+            if {$left - $start >= $width} {
+                set spot [expr {max($start, min($target_x, $left - $width))}]
+                set spot [expr {[$box xMin] + $site * int(($spot - [$box xMin] + $site - 1) / $site)}]
+                set distance [expr {abs($spot - $target_x) + abs($row_y - $target_y)}]
+                if {$spot + $width <= $left && $distance < $best_distance} {
+                    set best [list $spot $row_y [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+            set start [expr {max($start, $right)}]
+        }
+    }
+    if {$best eq ""} { error "no free row space for [$master getName] within 200 um of $x $y" }
+    return $best
+}
+
 set ring_buffer [port_buffer ring_clk]
-$ring_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set ring_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set ring_box [[$block findBTerm ring_clk] getBBox]
-place_at $ring_buffer [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu - 5}] [expr {[$core yMin] / double($dbu)}]
+$ring_buffer setPlacementStatus NONE
+$ring_buffer swapMaster $ring_master
+lassign [free_spot $ring_master [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu)}] $ring_buffer] spot_x spot_y orient
+$ring_buffer setOrient $orient
+$ring_buffer setLocation $spot_x $spot_y
+$ring_buffer setPlacementStatus PLACED
+puts [format "ring_clk port buffer at %.2f %.2f" [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]]
 
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -315,6 +364,71 @@ foreach iterm $stragglers {
 
 puts [format "leaf median %.3f ns, %d registers and macro pins moved to a leaf" $median [llength $stragglers]]
 
+# far sinks of the leaves
+# A few leaves reach sinks up to 570 um from their driver, mostly macro clock
+# pins and the ring node's output registers by the east pins. Their wires
+# carried 0.17 pF once extracted, 1.7 times the estimate, and the ring
+# registers saw 258 ps of slew at tt. The far sinks of such a leaf move to a
+# buffer of their own at their centre, fed from the leaf driver's input.
+set reach 120.0
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf_driver [driver $net]
+    if {$leaf_driver eq "" || ![is_buffer $leaf_driver]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_buffer [$iterm getInst]] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+    }
+    lassign [centre $leaf_driver] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+        lassign [centre [$iterm getInst]] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $iterm $x $y] }
+    }
+    set group_number 0
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} { lappend group $sink } else { lappend rest $sink }
+        }
+        set far $rest
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[expr {[llength $group] > 8 ? 16 : 8}]]
+        set far_buffer [add_buffer [$leaf_driver getName]_far$group_number $master [[$leaf_driver findITerm A] getNet] \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        lassign [free_spot $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $far_buffer] spot_x spot_y orient
+        $far_buffer setOrient $orient
+        $far_buffer setLocation $spot_x $spot_y
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect [output_net $far_buffer]
+        }
+        incr group_number
+        incr far_buffers
+    }
+}
+puts "far sinks: $far_buffers buffers added beside leaf drivers"
+
 # legalization of the tree
 detailed_placement
 check_placement -verbose
@@ -344,13 +458,26 @@ detailed_placement
 check_placement -verbose
 
 # trunk wiring rule
-# The trunk and the root net are routed at double width and spacing on met3
-# and met4. The rule is given after repair, because repair on nets that carry
-# a rule stops (ODB-0445).
+# The trunk and every net of the trees above the leaves are routed at double
+# width and spacing on met3 and met4. Extracted, the long tree nets of the
+# third pass carried 1.7 to 1.8 times their estimated capacitance, mostly
+# coupling to the signal wires beside them, and the tree came out 1.1 ns
+# later than built. The rule is given after repair, because repair on nets
+# that carry a rule stops (ODB-0445).
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-foreach net [list $clock_net [output_net $root]] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+set ruled [list $clock_net [output_net $root]]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $ruled $net] >= 0} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && ([is_buffer $inst] || [$inst findITerm GCLK] ne "NULL")} {
+            lappend ruled $net
+            break
+        }
+    }
 }
+foreach net $ruled { assign_ndr -ndr clock_trunk -net [$net getName] }
+puts "clock nets at double width and spacing: [llength $ruled]"
 
 global_connect
 estimate_parasitics -placement

@@ -1,29 +1,17 @@
 set_thread_count 14
 
 set out build/flow
-read_db $out/route.odb
+read_db $out/antenna.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/vtu_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-proc antenna_count {} {
-    sta::redirect_string_begin
-    set count [check_antennas]
-    sta::redirect_string_end
-    return $count
-}
+source flow/routing.tcl
 
 # extracted wires of the routed database
-foreach corner {ss ff} { read_spef -corner $corner $out/route_$corner.spef }
+foreach corner {ss ff} { read_spef -corner $corner $out/antenna_$corner.spef }
 report_corners "func before the eco, extracted" $out/eco_before.rpt
 puts [exec head -5 $out/eco_before.rpt]
 
@@ -83,7 +71,7 @@ foreach name [dict keys $suspects] {
 puts "eco: [dict size $suspects] cells under repair, [dict size $unrouted] nets unrouted"
 global_route -congestion_iterations 2 -allow_congestion
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_thread_count 1
 repair_timing -setup -repair_tns 100 -max_passes 20
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -125,41 +113,12 @@ foreach net [dict values $touched] {
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# The router works again only where nets lost their wires. It can stop on
-# a pin that has lost its access point to a new neighbour (DRT-1231), on a
-# net that repair did not touch. That net loses its wires too, and the
-# router starts again.
-proc route_until_clean {report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} { return }
-        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name term_name]} { error $message }
-        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-        if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: $inst_name/$term_name has no access point, [$net getName] loses its wires"
-    }
-    error "the detailed router stopped six times on pins without access points"
-}
-
 route_until_clean $out/eco_drc.rpt
 global_connect
 
 # antennas
-# Each round puts diodes on the nets that break the rule, and the detailed
-# router then joins them.
-puts "antenna violations before repair: [antenna_count]"
-set round 0
-while {[antenna_count] && $round < 3} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    route_until_clean $out/eco_antenna_drc.rpt
-    global_connect
-    incr round
-    puts "antenna violations after round $round: [antenna_count]"
-}
+# A repaired net that was rerouted can break the rule again.
+antenna_rounds 2 $out/eco_antenna_drc.rpt
 
 write_db $out/eco.odb
 

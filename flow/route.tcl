@@ -10,33 +10,9 @@ read_sdc constraints/vtu_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Signals stay on met1 to met4, since met4 and met5 carry the grid, and the
-# clock tree on met3 and met4. The first pass put the east output pins beside
-# the macro rows, where they reached the channel through a 67 um margin, and
-# with 0.45, 0.35 and 0.1 on met1 to met3 global routing overflowed by 6,456
-# there and over the south row. Lowering the adjustments to 0.15 and then 0.5
-# on met1 alone, with every other track given to the global router, gave no
-# overflow but 128,000 and 99,000 markers after the first detailed pass: the
-# detailed router cannot place what the global router promised. The header
-# pins now stay within the channel's height, and the vertical layers keep
-# their usual reserve. Met3 is the only free horizontal layer, so met1 keeps
-# three quarters of its tracks: with 0.45 the root and config registers
-# overflowed by 18,000 horizontally, with 0.25 by 2,500 before repair.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
-
-proc antenna_count {} {
-    sta::redirect_string_begin
-    set count [check_antennas]
-    sta::redirect_string_end
-    return $count
-}
+source flow/routing.tcl
 
 if {$steps eq "global"} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     file delete -force $out/grt_congestion.rpt
     # Placed once, the root's register file left about 1,000 gcells over
     # capacity after five rounds, and each later round took two minutes while

@@ -21,7 +21,7 @@ step() {
 
 make --no-print-directory gds || { echo "signoff: the flow did not reach GDS"; exit 1; }
 step views make --no-print-directory views
-step signoff signoff run signoff/vtu.toml --out build/signoff/vtu
+step signoff signoff run signoff/vtu.toml --record --out build/signoff/vtu
 step scan_shift env SCAN_DB=build/flow/final.odb SCAN_CHAINS=build/flow/scan_chains.txt scripts/scan_shift.sh
 step four_state scripts/x_check.sh
 step clock env CLOCK_ODB=build/flow/final.odb CLOCK_SPEF=build/flow/final_ss.spef \

@@ -1,0 +1,21 @@
+set_thread_count 14
+
+set out build/flow
+read_db $out/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/vtu_func.sdc
+set_propagated_clock [all_clocks]
+source flow/routing.tcl
+
+# antennas
+# The diodes go in ahead of the repair on the routed database, so that the
+# repair sees their load and the nets that they rerouted. In the third pass
+# they came after it, and their reroutes in the root left 1,821 slew misses.
+puts "antenna violations after detailed route: [antenna_count]"
+antenna_rounds 3 $out/antenna_drc.rpt
+write_db $out/antenna.odb
+
+extract_corners $out/antenna
+report_corners "func after the antenna rounds, extracted" $out/antenna.rpt
+puts [exec head -5 $out/antenna.rpt]
