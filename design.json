@@ -36,7 +36,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +ring_phase_ns=27.7",
-      "+test=collisions +ring_phase_ns=7.2",
+      "+test=collisions,neighbours +ring_phase_ns=7.2",
       "+test=core_reset +ring_phase_ns=12.5",
       "+test=ring_reset +ring_phase_ns=40.1",
       "+test=edits",

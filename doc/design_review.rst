@@ -61,7 +61,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - Forwarding only the written half of a word left the other half of a lane-A read undefined.
      - serious
      - Table writes move whole 32-bit words, and the whole word is forwarded to a lane-A read of the same word in the same cycle.
-     - ``test=collisions``: lane-A windows at the slot edge on every macro, both halves checked
+     - ``test=collisions``: lane-A windows at the slot edge on every macro, both halves checked. ``test=neighbours`` (same run): lane-A reads of the words one address bit away from the written word, every bit of every macro, so that a false forward shows
    * - R11
      - Sign-off's clock figures count registers and the mean arrival only, so a tree with macro pins at 3.9 ns could pass.
      - serious

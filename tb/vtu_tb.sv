@@ -214,6 +214,17 @@ module vtu_tb;
   int probe_writes = 0;
   int probe_windows = 0;
   int probe_passed = 0;
+  string probe_note = "";
+
+  // neighbour run: in each macro a base word and the eight words one address bit away from it
+  localparam int HUB_NODE = 'h380;
+  localparam int LOWER_NODE = 'h300;
+  localparam int TARGETS = 9;
+  int neighbour_base [TABLES][2];
+  int neighbour_version [TABLES][2][TARGETS];
+  int neighbour_root [int];
+  int neighbour_action_root [TARGETS];
+  logic [7:0] neighbour_chunk;
 
   // figures
   longint outputs = 0;
@@ -318,8 +329,8 @@ module vtu_tb;
     if (position == 1) place = "before";
     if (position == 2) place = "at";
     frame.probe = position;
-    frame.probe_text = $sformatf("%s the slot edge of a write to %s word %0d", place, table_name(probe_table),
-                                 probe_word);
+    frame.probe_text = $sformatf("%s the slot edge of a write to %s word %0d%s", place, table_name(probe_table),
+                                 probe_word, probe_note);
     frame.count = 1;
     frame.result[0] = probe_outcome[position == 2][position > 1];
     probe_windows++;
@@ -2054,11 +2065,9 @@ module vtu_tb;
       wait_cycles(100);
     endtask
 
-    // one table write, with lane A offered the side window at every edge but the slot edge, where it reads the
-    // written word through the slot window
-    task probe_write(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window);
+    // outputs of the side and slot windows with the old and the new word, once the ring and the slots are idle
+    task probe_prepare(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window);
       logic [31:0] old_data;
-      int limit;
       ring_idle();
       while (table_queue.size() > 0) wait_cycles(1);
       old_data = model.table_value(table_number, word);
@@ -2066,15 +2075,50 @@ module vtu_tb;
       probe_outcome[0][1] = lookup_with(side, table_number, word, data);
       probe_outcome[1][0] = lookup_with(slot_window, table_number, word, old_data);
       probe_outcome[1][1] = lookup_with(slot_window, table_number, word, data);
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 2; i++)
         if (!probe_outcome[i][0].complete || !probe_outcome[i][1].complete)
           fail($sformatf("slot probe of %s word %0d reaches a word the bench never wrote", table_name(table_number),
                          word));
+    endtask
+
+    // one table write, with lane A offered the side window at every edge but the slot edge, where it reads the
+    // written word through the slot window
+    task probe_write(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window);
+      probe_prepare(table_number, word, data, side, slot_window);
+      for (int i = 0; i < 2; i++)
         if (same_result(probe_outcome[i][0], probe_outcome[i][1]))
           fail($sformatf("slot probe of %s word %0d: %08h and %08h give the same output (%s)",
-                         table_name(table_number), word, old_data, data, describe(probe_outcome[i][0])));
-      end
+                         table_name(table_number), word, model.table_value(table_number, word), data,
+                         describe(probe_outcome[i][0])));
+      probe_run(table_number, word, data, side, slot_window);
+    endtask
 
+    // one table write, with lane A reading word neighbour, one address bit away, at the slot edge. A read that
+    // took the written word instead would change the output.
+    task probe_neighbour(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window,
+                         int neighbour, bit side_reads_word);
+      result_t forwarded;
+      probe_prepare(table_number, word, data, side, slot_window);
+      if (side_reads_word && same_result(probe_outcome[0][0], probe_outcome[0][1]))
+        fail($sformatf("neighbour probe of %s word %0d: the side window does not read the written word",
+                       table_name(table_number), word));
+      if (!side_reads_word && !same_result(probe_outcome[0][0], probe_outcome[0][1]))
+        fail($sformatf("neighbour probe of %s word %0d: the side window reads the written word",
+                       table_name(table_number), word));
+      if (!same_result(probe_outcome[1][0], probe_outcome[1][1]))
+        fail($sformatf("neighbour probe of %s word %0d: the slot window reads the written word",
+                       table_name(table_number), word));
+      forwarded = lookup_with(slot_window, table_number, neighbour, data);
+      if (same_result(forwarded, probe_outcome[1][1]))
+        fail($sformatf("neighbour probe of %s word %0d: word %0d gives the same output holding %08h (%s)",
+                       table_name(table_number), word, neighbour, data, describe(forwarded)));
+      probe_note = $sformatf(", word %0d read at it", neighbour);
+      probe_run(table_number, word, data, side, slot_window);
+      probe_note = "";
+    endtask
+
+    task probe_run(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window);
+      int limit;
       probe_table = table_number;
       probe_word = word;
       probe_side = side;
@@ -2290,6 +2334,203 @@ module vtu_tb;
           ring_write(targets[i], values[i][(round + 1) % 2]);
         end
       wait_cycles(60);
+    endtask
+
+    // slot 0 is the base word, and slot n the base word with address bit n - 1 inverted
+    function int neighbour_word(int table_number, int bank, int slot);
+      int address;
+      address = neighbour_base[table_number][bank];
+      if (slot > 0) address = address ^ (1 << (slot - 1));
+      return 256 * bank + address;
+    endfunction
+
+    function int neighbour_banks(int table_number);
+      return table_number < TABLE_PPT ? 2 : 1;
+    endfunction
+
+    // one action index for each slot, version and half: 1 to 36 for the trie's words, 37 to 72 for the PPT's
+    function int neighbour_action(int table_number, int slot, int version, int half);
+      return 1 + (table_number == TABLE_PPT ? 4 * TARGETS : 0) + 4 * slot + 2 * version + half;
+    endfunction
+
+    function logic [31:0] neighbour_value(int table_number, int slot, int version);
+      case (table_number)
+        0: return {result_entry(neighbour_action(0, slot, version, 1), 12 - root_bits),
+                   result_entry(neighbour_action(0, slot, version, 0), 12 - root_bits)};
+        TABLE_PPT: return {8'h00, 8'(neighbour_action(TABLE_PPT, slot, version, 1)),
+                           8'h00, 8'(neighbour_action(TABLE_PPT, slot, version, 0))};
+        TABLE_XAT: return {12'(12'h800 + 2 * slot + version), 12'h0, 3'd0, 1'b0, 4'd1};
+        default:
+          return single_node(neighbour_chunk, 0, result_entry(neighbour_action(table_number, slot, version, 0), 8));
+      endcase
+    endfunction
+
+    function logic [31:0] neighbour_flip(int table_number, int bank, int slot);
+      neighbour_version[table_number][bank][slot] = 1 - neighbour_version[table_number][bank][slot];
+      return neighbour_value(table_number, slot, neighbour_version[table_number][bank][slot]);
+    endfunction
+
+    // keeps the nine words off the path words, level 1's bank 0 words out of node 0, which a root pointer cannot
+    // name, PPT words on ports 0 to 27, and XAT words off the actions of the other words
+    function bit neighbour_base_fits(int table_number, int bank, int base);
+      int address;
+      for (int slot = 0; slot < TARGETS; slot++) begin
+        address = slot == 0 ? base : base ^ (1 << (slot - 1));
+        case (table_number)
+          0: begin
+            if (bank == 0 && address >> (11 - root_bits) == 0) return 0;
+            if (bank == 1 && address >= HUB_NODE / 2 - 256 && address < HUB_NODE / 2 - 256 + 10) return 0;
+          end
+          1, 2: if (bank == 1 && address >= LOWER_NODE / 2 - 256 && address < LOWER_NODE / 2 - 256 + 10) return 0;
+          TABLE_PPT: if (address >> 3 >= 28) return 0;
+          TABLE_XAT: if (address <= 8 * TARGETS) return 0;
+          default: ;
+        endcase
+      end
+      return 1;
+    endfunction
+
+    // a level-1 word through its full node, a word of levels 2 to 4 through the hub node and entry 18 of node 3
+    // in each level above it, a PPT word under the empty ROOT[0], and an XAT word through a result in the root
+    function window_t neighbour_window(int table_number, int bank, int slot, int half);
+      int s1;
+      int address;
+      int entry;
+      int hub;
+      int index;
+      int matcher;
+      logic [23:0] oui;
+      s1 = 12 - root_bits;
+      oui = 24'(random.next());
+      address = neighbour_word(table_number, bank, slot);
+      hub = neighbour_root[HUB_NODE >> s1] << s1;
+      index = TARGETS * bank + slot;
+      case (table_number)
+        0: begin
+          entry = 2 * address + half;
+          return probe_key_window({12'((neighbour_root[entry >> s1] << s1) | (entry & ((1 << s1) - 1))), oui},
+                                  16'h0800);
+        end
+        1: return probe_key_window({12'(hub | index), neighbour_chunk, oui[15:0]}, 16'h0800);
+        2: return probe_key_window({12'(hub | 2 * TARGETS), 8'(index), neighbour_chunk, oui[7:0]}, 16'h0800);
+        3: return probe_key_window({12'(hub | 2 * TARGETS), 8'(2 * TARGETS), 8'(index), neighbour_chunk}, 16'h0800);
+        TABLE_PPT: begin
+          matcher = 2 * (address & 7) + half;
+          return build_window({12'h001, oui}, address >> 3, 1, 16'h9000 + 16'(matcher), random_length(), 0);
+        end
+        default: return probe_key_window({12'(neighbour_action_root[slot] << s1), oui}, 16'h0800);
+      endcase
+    endfunction
+
+    task neighbour_setup();
+      logic [15:0] path [3][2 * TARGETS + 2];
+      int s1;
+      int base;
+      int node;
+      s1 = 12 - root_bits;
+
+      // base words and the one-entry nodes' chunk
+      for (int t = 0; t < TABLES; t++)
+        for (int bank = 0; bank < neighbour_banks(t); bank++) begin
+          do base = random.below(256);
+          while (!neighbour_base_fits(t, bank, base));
+          neighbour_base[t][bank] = base;
+          for (int slot = 0; slot < TARGETS; slot++) neighbour_version[t][bank][slot] = 0;
+        end
+      neighbour_chunk = 8'(random.next());
+
+      // actions: push S with the action index as the new S-VID
+      for (int i = 0; i <= 8 * TARGETS; i++) ring_write(ADDRESS_XAT + 16'(i), {12'(i), 12'h0, 3'd0, 1'b0, 4'd1});
+
+      // path: the hub in level 1 and node 3 of levels 2 and 3, with skip pointers to the words of the level below
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < 2 * TARGETS + 2; i++) path[k][i] = 16'h0;
+        for (int bank = 0; bank < 2; bank++)
+          for (int slot = 0; slot < TARGETS; slot++)
+            path[k][TARGETS * bank + slot] = skip_pointer(2 * neighbour_word(k + 1, bank, slot), 8);
+        if (k < 2) path[k][2 * TARGETS] = node_pointer(LOWER_NODE, 0, 0);
+        for (int i = 0; i < TARGETS + 1; i++)
+          ring_write(table_address(k, (k == 0 ? HUB_NODE : LOWER_NODE) / 2 + i),
+                     {path[k][2 * i + 1], path[k][2 * i]});
+      end
+
+      // the nine words of every macro
+      for (int t = 0; t < TABLES; t++)
+        for (int bank = 0; bank < neighbour_banks(t); bank++)
+          for (int slot = 0; slot < TARGETS; slot++)
+            ring_write(table_address(t, neighbour_word(t, bank, slot)), neighbour_value(t, slot, 0));
+
+      // root pointers to the hub and to every level-1 node that holds one of the words, then the XAT words' results
+      neighbour_root.delete();
+      neighbour_root[HUB_NODE >> s1] = 1;
+      for (int bank = 0; bank < 2; bank++)
+        for (int slot = 0; slot < TARGETS; slot++) begin
+          node = 2 * neighbour_word(0, bank, slot) >> s1;
+          if (!neighbour_root.exists(node)) neighbour_root[node] = neighbour_root.size() + 1;
+        end
+      foreach (neighbour_root[n]) ring_write(ADDRESS_ROOT + 16'(neighbour_root[n]), {16'h0, root_pointer(n << s1, 0)});
+      for (int slot = 0; slot < TARGETS; slot++) begin
+        neighbour_action_root[slot] = neighbour_root.size() + 1 + slot;
+        ring_write(ADDRESS_ROOT + 16'(neighbour_action_root[slot]),
+                   {16'h0, result_entry(neighbour_word(TABLE_XAT, 0, slot), 0)});
+      end
+      ring_write(ADDRESS_ROOT, 0);
+
+      // every matcher on its own Ethertype, so that the PPT word follows the Ethertype
+      for (int m = 0; m < 16; m++) write_matcher(m, {15'h0, 1'b1, 16'h9000 + 16'(m)});
+
+      for (int lane = 0; lane < 2; lane++) begin
+        frame_list[lane].delete();
+        list_position[lane] = 0;
+        for (int t = 0; t < TABLES; t++)
+          for (int bank = 0; bank < neighbour_banks(t); bank++)
+            for (int slot = 0; slot < TARGETS; slot++)
+              for (int half = 0; half < 2; half++) frame_list[lane].push_back(neighbour_window(t, bank, slot, half));
+      end
+    endtask
+
+    // lane A reads every macro one address bit away from a table write, at the slot edge and beside it
+    task run_neighbours();
+      window_t base_window;
+      window_t other_window;
+      int word;
+      int other;
+      int half;
+
+      // the layout is written with the lanes closed, also when another run came first
+      stop_traffic();
+      enable_lanes(0);
+      ring_idle();
+      wait_cycles(crossing_cycles + 4);
+      neighbour_setup();
+      open_lanes();
+      start_traffic(TRAFFIC_LIST, 100, 100);
+      wait_cycles(40);
+
+      probe_writes = 0;
+      probe_windows = 0;
+      probe_passed = 0;
+      for (int t = 0; t < TABLES; t++)
+        for (int bank = 0; bank < neighbour_banks(t); bank++)
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            word = neighbour_word(t, bank, 0);
+            other = neighbour_word(t, bank, bit_index + 1);
+            half = random.below(2);
+            base_window = neighbour_window(t, bank, 0, half);
+            other_window = neighbour_window(t, bank, bit_index + 1, half);
+
+            // base word written and read beside the slot edge, neighbour read at it
+            probe_neighbour(t, word, neighbour_flip(t, bank, 0), base_window, other_window, other, 1);
+
+            // neighbour written, base word read at every edge
+            probe_neighbour(t, other, neighbour_flip(t, bank, bit_index + 1), base_window, base_window, word, 0);
+          end
+
+      wait_cycles(LATENCY + 4);
+      if (probe_writes != 160 || probe_windows != 3 * probe_writes || probe_passed != probe_windows)
+        fail($sformatf("neighbour probes: %0d windows around %0d writes, %0d outputs matched, expected 480 around 160",
+                       probe_windows, probe_writes, probe_passed));
+      $display("neighbour probes: %0d table writes, %0d lane-A windows matched", probe_writes, probe_passed);
     endtask
 
     // rst_n alone: in mid-traffic, after odd and even request counts, in a request's crossing, and on a table write
@@ -2729,6 +2970,18 @@ module vtu_tb;
   endclass
 
   run_sequence runner;
+  string names [$];
+
+  function automatic void split_names(string text, ref string list [$]);
+    int first;
+    list.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        list.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -2749,20 +3002,25 @@ module vtu_tb;
              ring_phase_ns);
     runner = new;
     runner.start();
-    case (test)
-      "workload": runner.run_workload();
-      "edits": runner.run_edits();
-      "trie": runner.run_trie();
-      "readback": runner.run_readback();
-      "collisions": runner.run_collisions();
-      "core_reset": runner.run_core_reset();
-      "ring_reset": runner.run_ring_reset();
-      "stalls": runner.run_stalls();
-      "random": runner.run_random();
-      "reset_cancel": runner.run_reset_cancel();
-      "ranking": runner.run_ranking();
-      default: fail($sformatf("no run named %s", test));
-    endcase
+
+    // +test=a,b runs a and then b in one simulation, because the bench holds twelve runs at most
+    split_names(test, names);
+    foreach (names[i])
+      case (names[i])
+        "workload": runner.run_workload();
+        "edits": runner.run_edits();
+        "trie": runner.run_trie();
+        "readback": runner.run_readback();
+        "collisions": runner.run_collisions();
+        "neighbours": runner.run_neighbours();
+        "core_reset": runner.run_core_reset();
+        "ring_reset": runner.run_ring_reset();
+        "stalls": runner.run_stalls();
+        "random": runner.run_random();
+        "reset_cancel": runner.run_reset_cancel();
+        "ranking": runner.run_ranking();
+        default: fail($sformatf("no run named %s", names[i]));
+      endcase
     runner.finish_run();
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
     $finish;
