@@ -458,26 +458,16 @@ detailed_placement
 check_placement -verbose
 
 # trunk wiring rule
-# The trunk and every net of the trees above the leaves are routed at double
-# width and spacing on met3 and met4. Extracted, the long tree nets of the
-# third pass carried 1.7 to 1.8 times their estimated capacitance, mostly
-# coupling to the signal wires beside them, and the tree came out 1.1 ns
-# later than built. The rule is given after repair, because repair on nets
-# that carry a rule stops (ODB-0445).
+# The trunk and the root net are routed at double width and spacing on met3
+# and met4. The rule is given after repair, because repair on nets that carry
+# a rule stops (ODB-0445). Extracted, the long tree nets of the third pass
+# carried 1.7 to 1.8 times their estimated capacitance, but the rule on the
+# 203 tree nets above the leaves made the global router drop it net by net,
+# restarting its overflow loop each time (GRT-0273): seven nets in 20 minutes.
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-set ruled [list $clock_net [output_net $root]]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $ruled $net] >= 0} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && ([is_buffer $inst] || [$inst findITerm GCLK] ne "NULL")} {
-            lappend ruled $net
-            break
-        }
-    }
+foreach net [list $clock_net [output_net $root]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach net $ruled { assign_ndr -ndr clock_trunk -net [$net getName] }
-puts "clock nets at double width and spacing: [llength $ruled]"
 
 global_connect
 estimate_parasitics -placement
