@@ -13,6 +13,12 @@ source flow/routing.tcl
 # repair sees their load and the nets that they rerouted. In the third pass
 # they came after it, and their reroutes in the root left 1,821 slew misses.
 puts "antenna violations after detailed route: [antenna_count]"
+
+# The diodes' nets need fresh global routes as the detailed router's guides.
+# Without a global route in the session, the first round's detailed route
+# stood at 60,052 markers after four passes, where the third pass's first
+# round, which followed a global route, had 2,042.
+global_route -congestion_iterations 2 -allow_congestion
 antenna_rounds 3 $out/antenna_drc.rpt
 write_db $out/antenna.odb
 
