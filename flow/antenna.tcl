@@ -17,8 +17,15 @@ puts "antenna violations after detailed route: [antenna_count]"
 # The diodes' nets need fresh global routes as the detailed router's guides.
 # Without a global route in the session, the first round's detailed route
 # stood at 60,052 markers after four passes, where the third pass's first
-# round, which followed a global route, had 2,042.
+# round, which followed the eco stage's global and detailed routes, had
+# 2,042. With a global route alone, the diode round's own rerouting stopped
+# on the remaining overflow (GRT-0232). The session now repeats the third
+# pass's order, with an empty incremental step and a detailed route that
+# finds nothing to do.
 global_route -congestion_iterations 2 -allow_congestion
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/antenna_congestion.rpt
+route_until_clean $out/antenna_drc.rpt
 antenna_rounds 3 $out/antenna_drc.rpt
 write_db $out/antenna.odb
 
