@@ -10,6 +10,31 @@ set block [ord::get_db_block]
 
 source flow/routing.tcl
 
+# The antenna stage's first detailed route stopped on three pins without
+# access points at once (DRT-1231), so each attempt here takes the wires off
+# every such pin's net, not only the first.
+proc route_until_clean {report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} { return }
+        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]
+        if {![llength $pins]} { error $message }
+        set unrouted {}
+        foreach {match inst_name term_name} $pins {
+            set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+            if {[dict exists $unrouted [$net getName]]} continue
+            if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
+            odb::dbWire_destroy [$net getWire]
+            dict set unrouted [$net getName] 1
+            puts "eco: $inst_name/$term_name has no access point, [$net getName] loses its wires"
+        }
+    }
+    error "the detailed router stopped eight times on pins without access points"
+}
+
 # extracted wires of the routed database
 foreach corner {ss ff} { read_spef -corner $corner $out/antenna_$corner.spef }
 report_corners "func before the eco, extracted" $out/eco_before.rpt
