@@ -94,6 +94,30 @@ foreach name [dict keys $suspects] {
     }
 }
 puts "eco: [dict size $suspects] cells under repair, [dict size $unrouted] nets unrouted"
+
+# nets with router markers
+# The antenna stage's global route took the trunk rule off clk_channel_out
+# (GRT-0273), and its detailed route then kept 70 spacing, short and hole
+# markers for 50 passes, on that net and on reset nets that had lost their
+# wires for want of access points. Those nets are routed again here.
+set markers 0
+set report ""
+if {[file exists $out/antenna_drc.rpt]} {
+    set channel [open $out/antenna_drc.rpt r]
+    set report [read $channel]
+    close $channel
+}
+foreach line [split $report \n] {
+    if {[string match "violation type:*" $line]} { incr markers }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set unrouted $name 1
+    }
+}
+puts "eco: $markers markers left by the antenna stage, [dict size $unrouted] nets unrouted in all"
 global_route -congestion_iterations 2 -allow_congestion
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
