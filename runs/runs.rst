@@ -136,3 +136,53 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers, 6 antenna nets, LVS clean, DRC clean
      - 0.713
      - Third pass: frozen RTL, second placement, repair on the routed database
+   * - fourth pass, clock tree
+     - ``6e319d0``
+     - clock tree and repair, clean checkout
+     - +0.991
+     - 0
+     - +0.081 (ff)
+     - not run
+     - not run
+     -
+     - Fourth pass: make signoff from a clean checkout
+   * - fourth pass, global route
+     - ``6e319d0``
+     - global route, timing repair, global route again
+     - +0.052
+     - 0
+     - +0.023 (ff)
+     - 408 gcells
+     - not run
+     -
+     - Fourth pass: make signoff from a clean checkout
+   * - fourth pass, detailed route
+     - ``6e319d0``
+     - detailed route, extracted
+     - -0.243
+     - -0.243
+     - -0.008 (ff)
+     -
+     - 0 router markers, 2,319 antenna nets
+     -
+     - Fourth pass: make signoff from a clean checkout
+   * - fourth pass, antenna stage
+     - ``21b5437``
+     - three diode rounds on the routed database, extracted
+     - -0.207
+     - -0.218
+     - -0.013 (ff)
+     -
+     - 70 router markers, 8 antenna nets
+     -
+     - Fourth pass: make signoff from a clean checkout
+   * - fourth pass, eco stage
+     - ``f449edc``
+     - repair, then the incremental global route of 12,032 nets, stopped
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - Fourth pass: make signoff from a clean checkout

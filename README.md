@@ -8,7 +8,7 @@ The picture is the routed, repaired and filled database of the third pass (`buil
 
 ## Targets and results
 
-Figures come from group runs of `signoff run`, each with its own `--out`, on the third pass's database (`make gds` at `9918d66`): `--only lock,design,bench,coverage,mutants`, `--only logic,gatesim`, `--only timing`, `--only layout`, `--only lvs` and `--only drc`, and `--record` runs that wrote `runs/signoff.csv`. Clock insertion and skew come from `scripts/clock_report.tcl` with the flow's own extraction at ss. A whole `make signoff` from a clean checkout has not been run on this commit.
+Figures come from group runs of `signoff run`, each with its own `--out`, on the third pass's database (`make gds` at `9918d66`): `--only lock,design,bench,coverage,mutants`, `--only logic,gatesim`, `--only timing`, `--only layout`, `--only lvs` and `--only drc`, and `--record` runs that wrote `runs/signoff.csv`. Clock insertion and skew come from `scripts/clock_report.tcl` with the flow's own extraction at ss. The mutants row comes from CI's `signoff run --only lock,design,bench,coverage,mutants` at `6e319d0`. The fourth pass ran `make signoff` from a clean checkout and reached the eco stage, which did not finish before this landing (see "Fourth pass: make signoff from a clean checkout" in `runs/`), so no whole `signoff run` has been made yet.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -32,16 +32,18 @@ Figures come from group runs of `signoff run`, each with its own `--out`, on the
 | scan shift, 17 chains | every bit | every bit, 17 chains | met (own script) |
 | four-state reset check | no unknown control output | 0 of 327 cycles | met (own script) |
 | no 512x32 in the kit view, netlist or layout | none | none | met (own script) |
-| mutants | 85% of 30, 70% of 20 | 96.7% (one survivor), 100% | met |
+| mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | met |
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | met |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size and its freeze, the constraints of both modes, synthesis, floorplan, power grid, placement, scan stitching of 17 chains, a designed clock tree, global and detailed routing with no router marker, repair and antenna diodes on the routed database, fill, GDS, the hand-off views, and the CI checks below. Of the sign-off checks, lock, design, bench, coverage, mutants, gatesim, size, structure, equivalence, RTL match, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, parasitics, corners, sdc, constrained, exceptions and goals pass. Nothing is signed off.
 
-Open, each with its figure and cause in `signoff/pending`: setup at ss (two endpoints of the ring's register read of `ROOT`, behind one repeater), slew and capacitance, the `ring_clk` slew at 18 pins, 6 antenna nets, and clock insertion delay and skew. The setup, slew and capacitance misses come from the eco stage's order: its antenna rounds rerouted the nets around 2,500 diodes after the repair, mostly in the root. The stage's next version places the diodes first and repairs after them. The clock tree is about 1.6 ns too deep for the 3.5 ns limit and needs fewer levels on the gated branches.
+Open, each with its figure and cause in `signoff/pending`: setup at ss (two endpoints of the ring's register read of `ROOT`), slew and capacitance, the `ring_clk` slew at 18 pins, 6 antenna nets, and clock insertion delay and skew. A whole `make signoff` from a clean checkout has not finished, so issue 3 stays open.
 
-The mutant that survived is a stuck bit of the forwarding read address of level 4 bank 0 (`read_address_q[4]`, added at `6f67230`); the collisions run needs lane-A reads of words that differ from the written word in one address bit. No such test has been written yet.
+The fourth pass changed the flow for each of these. The `ring_clk` port buffer now stands at its pin (legalization had moved it 570 um), far sinks of a clock leaf get a buffer of their own, and antenna diodes go in a stage of their own ahead of the repair on the routed database, so that repair sees their load. Its clean build reached the antenna stage (8 antenna nets left, 3,751 slew misses and setup -0.207 ns for the repair to fix). The eco stage's repair then touched 4,963 cells, and the global router's incremental step over the 12,032 rerouted nets had not ended after more than an hour. That step is the next item, ahead of a whole sign-off run. Probes of the clock tree builder's settings moved the latest arrival by less than 0.1 ns, so the 3.5 ns insertion limit needs a tree of another shape.
+
+The mutant that survived the third pass (a stuck bit of level 4 bank 0's forwarding read address) is caught by the neighbours run, which reads the words one address bit away from each table write in every macro.
 
 The third pass's database was built by `make gds` in a second checkout of `9918d66`, started from the first checkout's scan database of the same RTL and scripts after a first clock tree with a `clkbuf_16` at the `ring_clk` pin had been routed and dropped. The run record says what ran where.
 
@@ -57,7 +59,7 @@ The test command, which CI runs:
 
 It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets and the kit view), `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, and the four-state reset check. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make check-clock`.
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router and the repair stage take 14 threads, the other stages 8. From a clean checkout, `make gds` takes about two and a half hours on 15 cores.
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. From a clean checkout on 15 cores, the fourth pass reached the end of the antenna stage in about three hours and twenty minutes, counting two restarts of that stage.
 
 ## Layout of the repository
 
