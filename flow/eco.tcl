@@ -120,7 +120,7 @@ foreach line [split $report \n] {
 puts "eco: $markers markers left by the antenna stage, [dict size $unrouted] nets unrouted in all"
 global_route -congestion_iterations 2 -allow_congestion
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 set_thread_count 1
 repair_timing -setup -repair_tns 100 -max_passes 20
 unset_case_analysis [get_ports {scan_en scan_mode}]
