@@ -56,7 +56,7 @@ Antenna diodes now go in a stage of their own ahead of the repair (``flow/antenn
 
 The 70 markers that the first detailed route kept (34 spacing, 33 shorts, 3 minimum holes) lie on ``clk_channel_out``, whose trunk rule the global router took off in this session (GRT-0273), on the reset nets that had lost their wires, and on 20 other nets. The eco stage now takes the wires off every net named in the antenna stage's last marker report, and its router loop handles every pin without an access point at once.
 
-A diode repair at global route, as a probe on the third pass's database, found 4,285 antenna nets, added 3,799 jumpers and 2,341 diodes, and its incremental rerouting around the root's overflow had not ended after 15 minutes. Antennas therefore stay on the routed database.
+A diode repair at global route, as a probe on the third pass's database, found 4,285 antenna nets, added 3,799 jumpers and 2,341 diodes, and its incremental rerouting around the root's overflow had not ended six minutes after the diodes went in, when the probe was stopped. Antennas therefore stay on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -99,12 +99,33 @@ The eco stage
 
 The eco stage read the antenna stage's extraction and put 4,231 cells under repair, with the nets of the 70 markers, 5,428 nets without wires in all. Repair found 4,833 slew and 46 capacitance misses at its 20% margin, resized 4,038 cells and added 903 buffers, fixed 12 setup endpoints with two resized cells and added 20 hold buffers. Legalization moved the 4,963 new and resized cells, and 12,032 nets lost their wires.
 
-The global router's incremental step over those nets had not ended after more than an hour. Backtraces showed it in its maze stage (``mazeRouteMSMD`` under ``FastRouteCore::run``, called from ``endIncremental``). The step was given no overflow count of its own, so the router's default of 50 rounds applied. A copy of the build that gave it two rounds was still in the maze stage after 8 minutes as well, so the count is not the whole cause. The third pass's stage had rerouted 5,591 nets and finished. The run was stopped there when the session's work was landed, so this pass has no final database, GDS or sign-off run.
+The global router's incremental step over those nets took 73 minutes, all of it in its maze stage (backtraces showed ``mazeRouteMSMD`` under ``FastRouteCore::run``, called from ``endIncremental``). A copy of the build from the same antenna database then ran the stage with the third pass's repair margins of 10%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair margins
+     - Slew misses found
+     - Cells changed
+     - Nets rerouted
+     - Incremental global route
+   * - 20%
+     - 4,833
+     - 4,963
+     - 12,032
+     - 73 minutes
+   * - 10%
+     - 1,983
+     - 2,027
+     - 5,488
+     - under 8 minutes
+
+The margins are back to 10% (``9373a62``). The clean build was stopped in its detailed route, so that the copy had the machine, and the copy was still in the eco stage's detailed route when this session's work was landed. This pass therefore has no final database, GDS or sign-off run.
 
 Next
 ----
 
-The repair that follows the diodes touches twice the cells that the third pass's repair did, since the diodes' reroutes left 3,751 slew misses. Fewer nets to reroute, a repair that keeps unchanged pins in place (sizing within a footprint, or buffers only), or a full global route in place of the incremental step would each shorten the step. The clock tree needs another shape for the 3.5 ns insertion limit.
+``make signoff`` goes on from the antenna database with the 10% margins: the eco stage, fill, GDS, and then the views, the whole ``signoff run`` and the own checks side by side (``b429e57``). The clock tree needs another shape for the 3.5 ns insertion limit.
 
 Not run
 -------

@@ -176,9 +176,19 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 70 router markers, 8 antenna nets
      -
      - Fourth pass: make signoff from a clean checkout
-   * - fourth pass, eco stage
+   * - fourth pass, eco stage at 20% margins
      - ``f449edc``
-     - repair, then the incremental global route of 12,032 nets, stopped
+     - repair, 73 minutes of incremental global route over 12,032 nets, stopped in detailed route
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - Fourth pass: make signoff from a clean checkout
+   * - fourth pass, eco stage at 10% margins
+     - ``9373a62``
+     - copy of the antenna database: repair, incremental global route of 5,488 nets in under 8 minutes, detailed route running at landing
      -
      -
      -

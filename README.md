@@ -8,7 +8,7 @@ The picture is the routed, repaired and filled database of the third pass (`buil
 
 ## Targets and results
 
-Figures come from group runs of `signoff run`, each with its own `--out`, on the third pass's database (`make gds` at `9918d66`): `--only lock,design,bench,coverage,mutants`, `--only logic,gatesim`, `--only timing`, `--only layout`, `--only lvs` and `--only drc`, and `--record` runs that wrote `runs/signoff.csv`. Clock insertion and skew come from `scripts/clock_report.tcl` with the flow's own extraction at ss. The mutants row comes from CI's `signoff run --only lock,design,bench,coverage,mutants` at `6e319d0`. The fourth pass ran `make signoff` from a clean checkout and reached the eco stage, which did not finish before this landing (see "Fourth pass: make signoff from a clean checkout" in `runs/`), so no whole `signoff run` has been made yet.
+Figures come from group runs of `signoff run`, each with its own `--out`, on the third pass's database (`make gds` at `9918d66`): `--only lock,design,bench,coverage,mutants`, `--only logic,gatesim`, `--only timing`, `--only layout`, `--only lvs` and `--only drc`, and `--record` runs that wrote `runs/signoff.csv`. Clock insertion and skew come from `scripts/clock_report.tcl` with the flow's own extraction at ss. The mutants row comes from CI's `signoff run --only lock,design,bench,coverage,mutants` at `6e319d0`. The fourth pass ran `make signoff` from a clean checkout and reached the eco stage, which had not finished at this landing (see "Fourth pass: make signoff from a clean checkout" in `runs/`), so no whole `signoff run` has been made yet.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed: the specification (`doc/`), the reference model and bench, the RTL of ev
 
 Open, each with its figure and cause in `signoff/pending`: setup at ss (two endpoints of the ring's register read of `ROOT`), slew and capacitance, the `ring_clk` slew at 18 pins, 6 antenna nets, and clock insertion delay and skew. A whole `make signoff` from a clean checkout has not finished, so issue 3 stays open.
 
-The fourth pass changed the flow for each of these. The `ring_clk` port buffer now stands at its pin (legalization had moved it 570 um), far sinks of a clock leaf get a buffer of their own, and antenna diodes go in a stage of their own ahead of the repair on the routed database, so that repair sees their load. Its clean build reached the antenna stage (8 antenna nets left, 3,751 slew misses and setup -0.207 ns for the repair to fix). The eco stage's repair then touched 4,963 cells, and the global router's incremental step over the 12,032 rerouted nets had not ended after more than an hour. That step is the next item, ahead of a whole sign-off run. Probes of the clock tree builder's settings moved the latest arrival by less than 0.1 ns, so the 3.5 ns insertion limit needs a tree of another shape.
+The fourth pass changed the flow for each of these. The `ring_clk` port buffer now stands at its pin (legalization had moved it 570 um), far sinks of a clock leaf get a buffer of their own, and antenna diodes go in a stage of their own ahead of the repair on the routed database, so that repair sees their load. Its clean build reached the antenna stage (8 antenna nets left, 3,751 slew misses and setup -0.207 ns for the repair to fix). The eco stage's repair at 20% margins then touched 4,963 cells, and the global router's incremental step over the 12,032 rerouted nets took 73 minutes. At 10%, on a copy of the same database, it rerouted 5,488 nets in under eight minutes, and the margins are back at 10%. That copy was still in the eco stage's detailed route at this landing, so the whole sign-off run is the next item. Probes of the clock tree builder's settings moved the latest arrival by less than 0.1 ns, so the 3.5 ns insertion limit needs a tree of another shape.
 
 The mutant that survived the third pass (a stuck bit of level 4 bank 0's forwarding read address) is caught by the neighbours run, which reads the words one address bit away from each table write in every macro.
 
