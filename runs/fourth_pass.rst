@@ -120,7 +120,7 @@ The global router's incremental step over those nets took 73 minutes, all of it 
      - 5,488
      - under 8 minutes
 
-The margins are back to 10% (``9373a62``). The clean build was stopped in its detailed route, so that the copy had the machine, and the copy was still in the eco stage's detailed route when this session's work was landed. This pass therefore has no final database, GDS or sign-off run.
+The margins are back to 10% (``9373a62``). The clean build was stopped in its detailed route, so that the copy had the machine. The copy's detailed route stood at 46,199, 12,067, 57,747 and 23,612 markers after its first four passes (the third pass's eco route: 43,906, 10,593, 9,002 and 1,400) when this session's work was landed, so whether it converges is open. This pass therefore has no final database, GDS or sign-off run.
 
 Next
 ----
