@@ -27,7 +27,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common.sdc
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
-.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-kit check-floorplan clean-flow FORCE
+.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -196,6 +196,13 @@ check-clock-case:
 	    echo "clock report passed a late macro clock pin"; exit 1; fi
 	grep "FAIL" $(LOGS)/clock_case_report.log
 
+# The floorplan check must fail on a die off the frozen outline.
+check-floorplan-case:
+	CASE_INPUT=$(FLOW)/floorplan.odb CASE_OUTPUT=$(FLOW)/floorplan_wide_die.odb $(OPENROAD) tests/cases/floorplan_wide_die.tcl > $(LOGS)/floorplan_case.log 2>&1
+	if FLOORPLAN_ODB=$(FLOW)/floorplan_wide_die.odb PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/floorplan_case_report.log 2>&1; then \
+	    echo "floorplan check passed a die off the frozen outline"; exit 1; fi
+	grep "FAIL" $(LOGS)/floorplan_case_report.log
+
 check-kit:
 	tclsh scripts/check_kit_view.tcl $(KIT) $(FLOW)/synth/vtu.v $(PLACED)
 
@@ -208,7 +215,7 @@ check-floorplan:
 # in the constraints that matches nothing, an illegal macro or a floating
 # supply pin.
 flow-check: gpl
-	$(MAKE) --no-print-directory check-floorplan check-kit PLACED=$(FLOW)/gpl.odb
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case check-kit PLACED=$(FLOW)/gpl.odb
 
 clean-flow:
 	rm -rf $(FLOW)/orfs $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.hash $(FLOW)/*.rpt $(FLOW)/*.png $(LOGS)

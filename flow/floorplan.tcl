@@ -31,14 +31,14 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 10} { error "expected ten $sram instances, found [llength $macros]" }
 
-set utilization 0.45
+# The outline was fixed at RTL freeze (the plan, "Floorplan"): a 3:2 core at
+# 45% of the frozen netlist's cells and macros. Later netlists keep it.
 set site_width 0.46
 set row_height 2.72
 set core_space_x 10.12
 set core_space_y 10.88
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt(1.5 * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / 1.5 / $row_height)}]
+set core_width 2773.34
+set core_height 1849.60
 set die_width [expr {$core_width + 2 * $core_space_x}]
 set die_height [expr {$core_height + 2 * $core_space_y}]
 initialize_floorplan -site unithd \

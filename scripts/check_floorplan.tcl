@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set core [$block getCoreArea]
+set die [$block getDieArea]
+if {[$die dx] != 2793580 || [$die dy] != 1871360} {
+    fail [format "die %.2f x %.2f um, frozen at 2793.58 x 1871.36 um" [um [$die dx]] [um [$die dy]]]
+}
+if {[$core dx] != 2773340 || [$core dy] != 1849600} {
+    fail [format "core %.2f x %.2f um, frozen at 2773.34 x 1849.60 um" [um [$core dx]] [um [$core dy]]]
+}
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
 if {abs($utilization - 45.0) > 1.0} { fail [format "floorplan utilization %.1f%%, planned 45%%" $utilization] }
 set aspect [expr {double([$core dx]) / [$core dy]}]
