@@ -31,6 +31,11 @@ module vtu_config (
 
   logic        clear_n;
   logic        request_sync;
+  logic        request_seen;
+  logic        request_arrived;
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_data;
   logic        request_waiting;
   logic        hit_control;
   logic        hit_write_count;
@@ -59,38 +64,59 @@ module vtu_config (
     .q     (request_sync)
   );
 
-  assign request_waiting = request_sync != answer_toggle;
+  // The held request is captured into core registers in the cycle that its
+  // toggle comes out of the synchronizer, and the access decodes the copy one
+  // cycle later, so that no core path starts at a ring register but for the
+  // capture itself.
+  assign request_arrived = request_sync != request_seen;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      request_seen <= 1'b0;
+      held_write <= 1'b0;
+      held_address <= '0;
+      held_data <= '0;
+    end else begin
+      request_seen <= request_sync;
+      if (request_arrived) begin
+        held_write <= request_write;
+        held_address <= request_address;
+        held_data <= request_data;
+      end
+    end
+  end
+
+  assign request_waiting = request_seen != answer_toggle;
 
   // address decode
-  assign hit_control = request_address == ADDRESS_CONTROL;
-  assign hit_write_count = request_address == ADDRESS_WRITE_COUNT;
-  assign hit_info = request_address == ADDRESS_INFO;
-  assign hit_root = request_address[15:8] == ADDRESS_ROOT[15:8] && request_address[7:ROOT_BITS] == '0;
-  assign hit_port_default = request_address[15:8] == ADDRESS_PORT_DEFAULT[15:8] && request_address[7:5] == '0;
-  assign hit_matcher = request_address[15:8] == ADDRESS_MATCHER[15:8] && request_address[7:4] == '0;
-  assign port = request_address[4:0];
-  assign matcher = request_address[3:0];
+  assign hit_control = held_address == ADDRESS_CONTROL;
+  assign hit_write_count = held_address == ADDRESS_WRITE_COUNT;
+  assign hit_info = held_address == ADDRESS_INFO;
+  assign hit_root = held_address[15:8] == ADDRESS_ROOT[15:8] && held_address[7:ROOT_BITS] == '0;
+  assign hit_port_default = held_address[15:8] == ADDRESS_PORT_DEFAULT[15:8] && held_address[7:5] == '0;
+  assign hit_matcher = held_address[15:8] == ADDRESS_MATCHER[15:8] && held_address[7:4] == '0;
+  assign port = held_address[4:0];
+  assign matcher = held_address[3:0];
 
-  assign table_select[TABLE_LEVEL1] = request_address[15:9] == ADDRESS_LEVEL1[15:9];
-  assign table_select[TABLE_LEVEL2] = request_address[15:9] == ADDRESS_LEVEL2[15:9];
-  assign table_select[TABLE_LEVEL3] = request_address[15:9] == ADDRESS_LEVEL3[15:9];
-  assign table_select[TABLE_LEVEL4] = request_address[15:9] == ADDRESS_LEVEL4[15:9];
-  assign table_select[TABLE_PPT] = request_address[15:8] == ADDRESS_PPT[15:8];
-  assign table_select[TABLE_XAT] = request_address[15:8] == ADDRESS_XAT[15:8];
+  assign table_select[TABLE_LEVEL1] = held_address[15:9] == ADDRESS_LEVEL1[15:9];
+  assign table_select[TABLE_LEVEL2] = held_address[15:9] == ADDRESS_LEVEL2[15:9];
+  assign table_select[TABLE_LEVEL3] = held_address[15:9] == ADDRESS_LEVEL3[15:9];
+  assign table_select[TABLE_LEVEL4] = held_address[15:9] == ADDRESS_LEVEL4[15:9];
+  assign table_select[TABLE_PPT] = held_address[15:8] == ADDRESS_PPT[15:8];
+  assign table_select[TABLE_XAT] = held_address[15:8] == ADDRESS_XAT[15:8];
   assign hit_table = |table_select;
 
-  // accesses decode the held request directly, since the ring side keeps it still until the answer toggles
   assign register_access = request_waiting && !hit_table;
-  assign register_write = register_access && request_write;
+  assign register_write = register_access && held_write;
 
   assign table_request = request_waiting && hit_table && !table_issued;
-  assign table_write = request_write;
-  assign table_word = request_address[8:0];
-  assign table_data = request_data;
+  assign table_write = held_write;
+  assign table_word = held_address[8:0];
+  assign table_data = held_data;
 
   assign root_write = register_write && hit_root;
-  assign root_index = request_address[ROOT_BITS-1:0];
-  assign root_data = request_data[15:0];
+  assign root_index = held_address[ROOT_BITS-1:0];
+  assign root_data = held_data[15:0];
 
   // registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,18 +129,18 @@ module vtu_config (
       matcher_enable <= '0;
     end else begin
       if (register_write && hit_control) begin
-        enable <= request_data[0];
+        enable <= held_data[0];
       end
-      if (register_write || (table_taken && request_write)) begin
+      if (register_write || (table_taken && held_write)) begin
         write_count <= write_count + 16'd1;
       end
       if (register_write && hit_port_default) begin
-        default_vid[port] <= request_data[11:0];
-        default_action[port] <= request_data[23:16];
+        default_vid[port] <= held_data[11:0];
+        default_action[port] <= held_data[23:16];
       end
       if (register_write && hit_matcher) begin
-        matcher_type[matcher] <= request_data[15:0];
-        matcher_enable[matcher] <= request_data[16];
+        matcher_type[matcher] <= held_data[15:0];
+        matcher_enable[matcher] <= held_data[16];
       end
     end
   end
@@ -146,7 +172,7 @@ module vtu_config (
 
   // answer crossing
   assign table_done = table_answered && table_issued;
-  assign answer_done = register_access || (table_taken && request_write) || table_done;
+  assign answer_done = register_access || (table_taken && held_write) || table_done;
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -156,7 +182,7 @@ module vtu_config (
       if (answer_done) begin
         answer_toggle <= ~answer_toggle;
       end
-      if (table_taken && !request_write) begin
+      if (table_taken && !held_write) begin
         table_issued <= 1'b1;
       end else if (table_done) begin
         table_issued <= 1'b0;
@@ -165,7 +191,7 @@ module vtu_config (
   end
 
   always_ff @(posedge clk) begin
-    if (register_access && !request_write) begin
+    if (register_access && !held_write) begin
       answer_data <= register_read_data;
     end else if (table_done) begin
       answer_data <= table_read_data;
