@@ -202,7 +202,7 @@ module vtu_tb;
   real core_reset_asserted_at = -1.0e9;
   real core_reset_released_at = -1.0e9;
 
-  // slot probe: lane A reads the word of one table write at the edges s - 1, s and s + 1
+  // slot probe: lane A reads the word of one table write at the edges s - 1, s and s + 1, lane B at s - 1 and s + 1
   bit probe_active = 0;
   int probe_table;
   int probe_word;
@@ -210,7 +210,7 @@ module vtu_tb;
   window_t probe_side;
   window_t probe_window;
   result_t probe_outcome [2][2];
-  expected_frame probe_before;
+  expected_frame probe_before [2];
   int probe_writes = 0;
   int probe_windows = 0;
   int probe_passed = 0;
@@ -372,9 +372,9 @@ module vtu_tb;
                        describe(frame.result[i])));
     end
     frame.probe = 0;
-    if (lane == LANE_A && probe_active) begin
-      if (probe_slot < 0) probe_before = frame;
-      else if (take == probe_slot) mark_probe(frame, 2);
+    if (probe_active) begin
+      if (probe_slot < 0) probe_before[lane] = frame;
+      else if (take == probe_slot && lane == LANE_A) mark_probe(frame, 2);
       else if (take == probe_slot + 1) mark_probe(frame, 3);
     end
     expected[lane].push_back(frame);
@@ -506,8 +506,10 @@ module vtu_tb;
         if (probe_active && probe_slot < 0 && table_queue[index].write &&
             table_queue[index].table_number == probe_table && table_queue[index].word == probe_word) begin
           probe_slot = cycle + 1;
-          if (probe_before != null && probe_before.take == cycle) mark_probe(probe_before, 1);
-          else fail($sformatf("no lane-A window taken at edge %0d, before the slot edge of the probe", cycle));
+          for (int lane = 0; lane < 2; lane++)
+            if (probe_before[lane] != null && probe_before[lane].take == cycle) mark_probe(probe_before[lane], 1);
+            else fail($sformatf("no lane-%s window taken at edge %0d, before the slot edge of the probe",
+                                lane == LANE_A ? "A" : "B", cycle));
         end
       end
     end
@@ -630,6 +632,8 @@ module vtu_tb;
     if (probe_active) begin
       lane_valid[LANE_A] = 1;
       lane_window[LANE_A] = cycle + 1 == probe_slot ? probe_window : probe_side;
+      lane_valid[LANE_B] = 1;
+      lane_window[LANE_B] = probe_side;
     end
     drive_lanes();
   endtask
@@ -2081,8 +2085,8 @@ module vtu_tb;
                          word));
     endtask
 
-    // one table write, with lane A offered the side window at every edge but the slot edge, where it reads the
-    // written word through the slot window
+    // one table write, with both lanes offered the side window at every edge but the slot edge, where lane A
+    // reads the written word through the slot window and lane B takes nothing
     task probe_write(int table_number, int word, logic [31:0] data, window_t side, window_t slot_window);
       probe_prepare(table_number, word, data, side, slot_window);
       for (int i = 0; i < 2; i++)
@@ -2124,7 +2128,8 @@ module vtu_tb;
       probe_side = side;
       probe_window = slot_window;
       probe_slot = -1;
-      probe_before = null;
+      probe_before[LANE_A] = null;
+      probe_before[LANE_B] = null;
       probe_active = 1;
       probe_writes++;
       ring_write(table_address(table_number, word), data);
@@ -2142,7 +2147,7 @@ module vtu_tb;
       return build_window(key, 9, 1, ethertype, random_length(), 0);
     endfunction
 
-    // a write to each half of every macro, read by lane A in the cycle of the write
+    // a write to each half of every macro, read by lane A in the cycle of the write and by both lanes beside it
     task probe_slots(int root_index [2], int node1 [2], int node [2]);
       int s1;
       int word;
@@ -2187,10 +2192,10 @@ module vtu_tb;
       for (int i = 0; i < 2; i++) probe_write(TABLE_XAT, action_at(1), action[i], window[0], window[0]);
 
       wait_cycles(LATENCY + 4);
-      if (probe_writes != 20 || probe_windows != 3 * probe_writes || probe_passed != probe_windows)
-        fail($sformatf("slot probes: %0d windows around %0d writes, %0d outputs matched, expected 60 around 20",
+      if (probe_writes != 20 || probe_windows != 5 * probe_writes || probe_passed != probe_windows)
+        fail($sformatf("slot probes: %0d windows around %0d writes, %0d outputs matched, expected 100 around 20",
                        probe_windows, probe_writes, probe_passed));
-      $display("slot probes: %0d table writes, %0d lane-A windows matched", probe_writes, probe_passed);
+      $display("slot probes: %0d table writes, %0d windows matched", probe_writes, probe_passed);
     endtask
 
     // table writes on every macro and register writes while both lanes read them in every cycle
@@ -2527,10 +2532,10 @@ module vtu_tb;
           end
 
       wait_cycles(LATENCY + 4);
-      if (probe_writes != 160 || probe_windows != 3 * probe_writes || probe_passed != probe_windows)
-        fail($sformatf("neighbour probes: %0d windows around %0d writes, %0d outputs matched, expected 480 around 160",
+      if (probe_writes != 160 || probe_windows != 5 * probe_writes || probe_passed != probe_windows)
+        fail($sformatf("neighbour probes: %0d windows around %0d writes, %0d outputs matched, expected 800 around 160",
                        probe_windows, probe_writes, probe_passed));
-      $display("neighbour probes: %0d table writes, %0d lane-A windows matched", probe_writes, probe_passed);
+      $display("neighbour probes: %0d table writes, %0d windows matched", probe_writes, probe_passed);
     endtask
 
     // rst_n alone: in mid-traffic, after odd and even request counts, in a request's crossing, and on a table write
@@ -2896,6 +2901,63 @@ module vtu_tb;
       end
       check_image();
       wait_cycles(200);
+      stop_traffic();
+      check_matchers();
+    endtask
+
+    // every MATCHER register with each Ethertype bit at 1 and at 0, read back and used by frames that hit each
+    // matcher or miss it by one bit, on a VID with no rule so that the protocol rank decides
+    task check_matchers();
+      int ports [2];
+      logic [15:0] types [16];
+      bit enabled [16];
+      logic [31:0] value;
+      logic [15:0] ethertype;
+      int wanted;
+      int shape;
+      ports = '{8, 9};
+
+      // push S with the action index as the new S-VID, so that every index gives its own output
+      for (int i = 'hC0; i <= 'hE1; i++) ring_write(ADDRESS_XAT + 16'(i), {12'(i), 12'h0, 3'd0, 1'b0, 4'd1});
+      for (int j = 0; j < 2; j++) begin
+        write_default(ports[j], {8'h0, 8'('hE0 + j), 4'h0, 12'h955});
+        for (int w = 0; w < 8; w++)
+          ring_write(ADDRESS_PPT + 16'(ports[j] * 8 + w), {8'(random.next()), 8'('hC0 + 16 * j + 2 * w + 1),
+                                                            8'(random.next()), 8'('hC0 + 16 * j + 2 * w)});
+      end
+
+      // all but bit m, all but bit 15 - m with the odd matchers off, then all ones with matchers 9 to 15 on
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int m = 0; m < 16; m++) begin
+          case (phase)
+            0: types[m] = ~(16'h1 << m);
+            1: types[m] = ~(16'h1 << (15 - m));
+            default: types[m] = 16'hFFFF;
+          endcase
+          enabled[m] = phase == 0 || (phase == 1 && m % 2 == 0) || (phase == 2 && m >= 9);
+          write_matcher(m, {15'(random.next()), enabled[m], types[m]});
+        end
+        for (int m = 0; m < 16; m++) begin
+          ring_read(ADDRESS_MATCHER + 16'(m), value);
+          if (value != {15'h0, enabled[m], types[m]})
+            fail($sformatf("MATCHER[%0d] reads %08h, expected %08h", m, value, {15'h0, enabled[m], types[m]}));
+        end
+        settle_writes();
+
+        // each matcher's own Ethertype untagged, under one tag and under two, and one bit away from it
+        for (int j = 0; j < 2; j++)
+          for (int m = 0; m < 16; m++)
+            for (int k = 0; k < 4; k++) begin
+              ethertype = k < 3 ? types[m] : types[m] ^ (16'h1 << random.below(16));
+              shape = k == 0 ? 0 : k == 1 ? 2 : k == 2 ? 3 : random.below(4);
+              wanted = 'hE0 + j;
+              for (int n = 15; n >= 0; n--)
+                if (enabled[n] && types[n] == ethertype) wanted = 'hC0 + 16 * j + n;
+              add_ranked(ports[j], shape, 0, 12'h955, 24'(random.next()), ethertype, wanted,
+                         $sformatf("matcher phase %0d, Ethertype %04h on port %0d", phase, ethertype, ports[j]));
+            end
+        send_ranked();
+      end
     endtask
 
     // lane-B slots under full traffic and under gaps, with table accesses back to back
