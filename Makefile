@@ -174,12 +174,22 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/stream.py
 	    -r flow/stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -3 $(LOGS)/gds.log
 
-# hand-off views, one corner a session
-build/views/vtu.lef: $(FLOW)/final.gds flow/views.tcl
+# hand-off views: a session for each corner's timing model and SPEF, one for
+# each mode's constraints, and the netlist and abstract last
+build/views/vtu.lef: $(FLOW)/final.gds flow/views.tcl flow/corners.tcl $(SDC) $(PIN_ORDERS) flow/kit_view.tcl
+	rm -rf build/views
+	mkdir -p build/views $(LOGS)
+	cp $(FLOW)/final.gds build/views/vtu.gds
+	cp $(PIN_ORDERS) flow/kit_view.tcl build/views/
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	$(call run_openroad,flow/views.tcl,views)
 
 # checks
 PLACED ?= $(FLOW)/repair.odb

@@ -1,38 +1,231 @@
 Integration notes
 =================
 
-The VTU is delivered as a hard block, ``vtu``, with a GDS, a LEF abstract, Liberty views at the slow and fast corners, the final netlist, SPEF, the constraints of each mode and the pin orders. ``make views`` builds them from a clean checkout.
+The VTU is delivered as a hard block, ``vtu``, of 2,793.58 by 1,871.36 um on sky130hd. It holds its own standard cells, power grid and ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. ``make views`` builds the hand-off views from the final database into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``vtu.gds``
+     - layout, with the layouts of the standard cells and the SRAM macro
+   * - ``vtu.lef``
+     - abstract, with the pins and an obstruction on every layer over the block
+   * - ``vtu_ss_100C_1v60.lib``, ``vtu_tt_025C_1v80.lib``, ``vtu_ff_n40C_1v95.lib``
+     - timing models of the functional mode, one for each corner, each written in an OpenROAD session that holds only that corner's libraries and parasitics
+   * - ``vtu_ss_100C_1v60.spef``, ``vtu_tt_025C_1v80.spef``, ``vtu_ff_n40C_1v95.spef``
+     - parasitics, extracted with the kit's OpenRCX rules (max, nom and min)
+   * - ``vtu.v``
+     - final netlist, without supply pins and without the fill and tap cells, which carry no logic
+   * - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - constraints of the functional and shift modes, as plain SDC for the netlist
+   * - ``west.pins``, ``east.pins``, ``south.pins``
+     - pin orders
+   * - ``kit_view.tcl``
+     - script that builds the kit view (platform and SRAM views) that the block was built and checked with
+
+The constraints in the repository place each port budget at the clock arrival of a port register, which they find through a helper of the sign-off tool. The handed-off SDC is written from them by OpenROAD on the final database, with the clock tree built, and names that register as the reference pin of each budget. It needs nothing but the netlist and the libraries.
 
 Placement and pins
 ------------------
 
-The block sits between the parser, on its west side, and the queue manager, on its east side. Header inputs and ``in_x_ready`` are on the west edge and header outputs on the east edge, all on met3. Clocks, resets, the ring and scan are on the south edge. The pin orders are in ``floorplan/``. The block uses met1 to met4 for signals, and its power grid uses met4 and met5. The chip grid joins it at the met5 strap ends on the west and east edges.
+The block sits between the parser on its west side and the queue manager on its east side, and is placed in R0. Its origin should lie on a multiple of 0.46 um in x and 0.68 um in y, so that the met2 and met3 pins fall on the kit's routing tracks.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous. The block's clock tree is built for an insertion delay of at most 3.5 ns at ss, so that the parser and queue manager, clocked with the same insertion delay, see the port budgets below. Both resets may be asserted at any time, asynchronously. Each is released inside the block through its own synchronizer, so the release needs no timing at the chip level.
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+     - Span (um)
+   * - west
+     - met3
+     - 554
+     - north to south: ``in_a_data``, ``in_a_len``, ``in_a_port``, ``in_a_valid``, ``in_a_ready``, ``in_b_ready``, ``in_b_valid``, ``in_b_port``, ``in_b_len``, ``in_b_data``
+     - y 477.70 to 1,396.38
+   * - east
+     - met3
+     - 690
+     - north to south: ``out_a_data``, ``out_a_len_delta``, ``out_a_len``, ``out_a_port``, ``out_a_valid``, ``out_b_valid``, ``out_b_port``, ``out_b_len``, ``out_b_len_delta``, ``out_b_data``
+     - y 477.02 to 1,397.06
+   * - south
+     - met2
+     - 76
+     - west to east: ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data``, ``clk``, ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data``, ``scan_out``
+     - x 59.57 to 2,743.67, ``clk`` at 1,666.81
+   * - west and east
+     - met5
+     - 34 of ``VDD`` and 34 of ``VSS`` on each edge
+     - alternating from ``VSS`` at y 22.88 to 26.08, every 27.2 um
+     - y 22.88 to 1,848.48
+
+Every bus runs from its most significant bit. The header pins stay within the height of the channel between the macro rows. The signal pins are 0.28 um (met2) or 0.3 um (met3) wide and reach 1 um into the block. The spans were read from the abstract of the fourth pass's final database, and the floorplan stage places the pins the same way in every build of the frozen outline.
+
+Signals inside the block route on met1 to met4, and its grid uses met1 rails, met4 straps and met5 straps. The abstract obstructs every layer from li1 to met5 over the block, so nothing of the chip may pass over it. The obstruction ends at the block's last shape, 10.64 um short of the north edge, and that strip holds nothing of the block.
+
+Power
+-----
+
+The block's met5 straps run from its west edge to its east edge, and their ends are the pins of ``VDD`` and ``VSS``. The chip grid joins the block there, on both edges, with met5 straps at the same heights. Every strap end is a supply point of the block's own IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Power at ss
+     - Worst static IR drop at ss
+   * - fourth pass, whole sign-off run of ``make signoff``
+     - 105.5 mW, with 5 mW for each macro (an estimate)
+     - 7.7 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``
+   * - release run, to be filled in from its sign-off record
+     - not yet run
+     - not yet run
+
+The figures are the block's own drop from ideal sources at the strap ends. The chip grid's drop at the strap ends adds to it, and the two together must stay within the rail's limit. Under the specification's 3% of 1.60 V (48 mV) and the fourth pass's figure, the chip grid may drop 40.3 mV at the block's edges.
+
+Clocks
+------
+
+``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The block does not meet that yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` at every sink
+     - ``clk`` at the port registers
+     - Run
+   * - ss_100C_1v60
+     - 4.36 to 5.18 ns (0.83 ns spread)
+     - every one within 0.43 ns of the mean arrival of 4.53 ns
+     - fourth pass, final extraction
+   * - tt_025C_1v80
+     - from the release run
+     - from the release run
+     -
+   * - ff_n40C_1v95
+     - from the release run
+     - from the release run
+     -
+
+The parser's and queue manager's registers should be balanced to the block's mean arrival at ss, not to 3.5 ns. Each timing model carries the shortest and longest clock tree path of ``clk`` and ``ring_clk`` at its corner, which a chip clock tree tool reads as the block's insertion delay. No named run has measured ``ring_clk`` insertion yet.
+
+The port budgets are measured from the clock's arrival at the block's reference register, which is the port register nearest the mean arrival. They assume that the register on the other side is clocked at the same time.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget at the chip level
-   * - ``in_x_*`` inputs
-     - arrive at most 5.3 ns after the clock edge
-   * - ``out_x_*``, ``in_x_ready``
-     - the block leaves 6.7 ns of the cycle to the receiver
+     - Clock
+     - Maximum
+     - Minimum
+   * - ``in_x_valid``, ``in_x_data``, ``in_x_port``, ``in_x_len``
+     - ``clk``
+     - input delay 5.3 ns
+     - 0
+   * - ``in_x_ready``, ``out_x_*``
+     - ``clk``
+     - output delay 6.7 ns
+     - 0
    * - ``ring_in_*``, ``ring_out_*``
-     - 22 ns each way at 20 MHz
-   * - ``scan_*``
-     - 44% of the 50 ns shift period each way
+     - ``ring_clk``
+     - 22 ns each way
+     - 0
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 44% of the period each way (22 ns in shift)
+     - 0
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - 44% of the period each way
+     - 0
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 13.333 ns from the pin to every register
+     - no hold check
 
-Bring-up
---------
+The minimum delays are 0, so hold at the ports also rests on the parser and queue manager being clocked at the block's mean arrival. The resets have no input delay, because they are asserted without a clock, and an STA tool lists them as unconstrained inputs.
 
-After a core reset the lanes stay closed until the ring master sets ``CONTROL.ENABLE``. The master must first write the root, the port defaults, the matchers and every table word that the rules reach, including XAT word 0, the no-match action, because table contents survive a core reset and are unknown after power-up.
+The ring node adds one ``ring_clk`` cycle between ``ring_in`` and ``ring_out``. Inside the block the ring side posts each request as a toggle, with its address, data and direction held in ``ring_clk`` registers. The toggle crosses into ``clk`` through a two-stage synchronizer. One ``clk`` cycle after it leaves the synchronizer the core captures the held request into core registers, and it decodes that copy in the next cycle. The answer returns the same way, as a toggle and a held word. The block's constraints bound every path between the two clocks to one ``clk`` period (13.333 ns), so the chip has nothing to add for them.
+
+Resets and bring-up
+-------------------
+
+Both resets can be asserted at any time without a clock. Each is released inside the block through a synchronizer in each domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the block does
+   * - ``rst_n`` alone
+     - lanes closed and frames in flight lost, registers at their reset values with ``ENABLE`` clear and the root empty, frames for the VTU refused (status 3) while the ring goes on passing the others, a request in the crossing dropped, tables unchanged
+   * - ``ring_rst_n`` alone
+     - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core has not yet applied is dropped, lookups go on with the registers and tables as they stand
+
+The tables are not reset and hold unknown words after power-up. After both resets the ring master must write every word of the four trie levels to 0, then the port and protocol table and translation action table words that the rules reach, with XAT word 0 (the no-match action) among them, then the rules, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER``. It sets ``CONTROL.ENABLE`` (bit 0 at address 0x0000) last, and the lanes take windows from then on. After a core reset alone the tables keep their words, so the master writes the registers again and sets ``ENABLE``. A frame refused with status 3 just after ``rst_n`` is released must be sent again. The interface chapter gives the exact rules.
 
 Test
 ----
 
-Every flop is a scan flop. ``scan_mode`` bypasses the reset synchronizers and deselects the macros, and ``scan_en`` opens the clock gates. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. The macros are not tested through scan.
+Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the fourth pass chains 0 to 15 held 780 or 781 flops and chain 16 held 178. The core registers that capture the ring's request were added later, so the release run's scan report gives the final lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - 75 MHz and 20 MHz
+   * - shift
+     - 1
+     - 1
+     - both 20 MHz from the tester
+   * - capture
+     - 1
+     - 0
+     - from the tester
+
+``scan_mode`` passes both reset pins around their synchronizers, so the tester drives every asynchronous reset directly, and deselects every macro, so scan loading writes no table. ``scan_en`` shifts the chains and opens every clock gate. The constraints have a functional and a shift mode. Capture has no mode of its own and is not timed.
+
+Scan does not test the macros. They are reached through the ring, where every table word can be written and read back through the readback register, and through lookups, which read every macro's R port.
+
+Estimates and open items
+------------------------
+
+The SRAM macro has a typical Liberty view only. The flow reads it at every corner with twice the cells' derate (10% against 5%), so every timing figure of a path that starts or ends at a macro is an estimate. The IR figures take 5 mW for each macro, also an estimate. The timing models carry no derate, and none of their paths passes through a macro.
+
+The block is not signed off. The fourth pass's whole sign-off run ended with setup at ss missed by 0.141 ns at 3 endpoints (the ring's register read of ``ROOT``, a path that commit ``10ae0a4`` later cut with the core capture of the ring's request), 2,093 pins over the slew limit and 38 over capacitance at ss, 4 antenna nets, and the clock insertion delay and skew of the table above. The release run refreshes every figure of this chapter.
+
+The views have these limits:
+
+* The abstract carries no antenna areas on its pins. A chip antenna check must take the gate area behind each input pin from the netlist.
+* The timing models are of the functional mode. Shift timing at the chip level uses the netlist, the SPEF and ``vtu_shift.sdc``.
+* The timing models list ``VDD`` and ``VSS`` as plain pins, not as supply pins.
+* The SDC names the reference registers by their instance names, so it holds for this netlist only. It derates the SRAM cell through its library's name (``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib``), so the SRAM Liberty must be read with it.
+* The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no driver meets at ss. The kit view drops that limit, and the constraints hold every net to 0.5 ns instead. Timed with the kit's own SRAM Liberty, the netlist shows those pins over the limit.
+
+Checks of the views
+-------------------
+
+``make views`` was run on a copy of the fourth pass's final database, and its views were loaded as a chip team would load them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - OpenROAD, with the kit's tech LEF (``sky130_fd_sc_hd__nom.tlef``) and cell LEF, the abstract and each corner's timing model, a top level holding one ``vtu``
+     - the block and its 1,322 pins linked at all three corners, the model's setup, hold and clock-to-output arcs reported
+   * - the same top level, block at (102.12, 108.8) um, every signal pin taken to a chip pin by the global and detailed routers
+     - 1,320 nets routed straight onto the block's pins, with no router marker
+   * - OpenSTA, with the netlist, each mode's SDC and the ss and ff SPEF
+     - worst setup -0.141 ns at ss and hold +0.025 ns at ff in both modes, and the setup and hold slack of every port equal to the flow's own timing with the repository's constraints
+   * - KLayout, the GDS
+     - one top cell ``vtu`` of the block's size, no empty cell, ten SRAM instances and no 512x32 cell, a label on every pin of the abstract at its layer and place

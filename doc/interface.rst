@@ -35,7 +35,7 @@ Lane ``a`` and lane ``b`` have identical ports. ``x`` stands for either lane.
      - in
      - 5
      - ``clk``
-     - ingress port 0 to 27
+     - ingress port, 0 to 27 on this chip, and 28 to 31 classified like the others
    * - ``in_x_len``
      - in
      - 14
@@ -127,7 +127,7 @@ Transfer and latency
 
 A window is taken at rising edge n of ``clk`` when ``in_x_valid`` and ``in_x_ready`` are both high before that edge. Its edited window is driven on ``out_x_*`` with ``out_x_valid`` high from edge n+15 to edge n+16, so a sampler at edge n+16 sees it. The latency is exactly 15 cycles for every frame on both lanes, whatever the tables hold. Each lane keeps its frames in order. ``out_x_valid`` is high for exactly one cycle for each window taken, and low in every other cycle. While ``out_x_valid`` is low, the other output ports carry no meaning.
 
-``in_a_ready`` is high in every cycle in which the core is out of reset and the enable bit of ``CONTROL`` is set. ``in_b_ready`` is the same, except that it is low for one cycle for each table access (see `Table accesses and the lane-B slot`_). With both lanes offered a window in every cycle and no table access, the block takes two windows per cycle.
+``in_a_ready`` follows the enable bit of ``CONTROL`` one ``clk`` cycle later, and is low while the core is in reset. Clearing the bit stops new windows only, and frames already taken leave as usual. ``in_b_ready`` is the same, except that it is low for one cycle for each table access (see `Table accesses and the lane-B slot`_). With both lanes offered a window in every cycle and no table access, the block takes two windows per cycle.
 
 Key
 ~~~
@@ -270,7 +270,7 @@ A new S-tag is 0x88A8 followed by the TCI {PCP, DEI, new S-VID}. A new C-tag is 
      - none
      - 0
 
-The edited header is bytes 0 to 11 of the input, then the inserted tags, then the input bytes that follow the removed tags, from byte 12 + 4r where r tags were removed, up to input byte 31. ``out_x_data`` therefore holds 32 + ``out_x_len_delta`` valid bytes, and the frame continues after them with input byte 32. The bytes after the valid ones carry no meaning. ``out_x_len`` is ``in_x_len`` + ``out_x_len_delta``, which the input range keeps within 14 bits.
+The edited header is bytes 0 to 11 of the input, then the inserted tags, then the input bytes that follow the removed tags, from byte 12 + 4r where r tags were removed, up to input byte 31. ``out_x_data`` therefore holds 32 + ``out_x_len_delta`` valid bytes, and the frame continues after them with input byte 32. The bytes after the valid ones carry no meaning. ``out_x_len`` is ``in_x_len`` + ``out_x_len_delta`` modulo 2^14. The block does not check ``in_x_len``, and the input range keeps the sum from wrapping.
 
 Trie
 ----
@@ -479,7 +479,7 @@ Frames for other node IDs are passed unchanged. A frame for the VTU is passed wi
    * - command other than 1, 2 or 3
      - 3
      - none
-   * - write or read while the previous request is still in the crossing
+   * - write or read while a read is still in the crossing (pending)
      - 2
      - none, the frame is dropped
    * - write
@@ -490,14 +490,16 @@ Frames for other node IDs are passed unchanged. A frame for the VTU is passed wi
      - the request is posted when word 3 is taken, and its answer goes to the readback register
    * - readback
      - 1
-     - words 1 to 3 are replaced by the readback register, copied whole when word 0 is taken
+     - words 1 to 3 are replaced by the readback register, copied whole as it stood before the edge that takes word 0
 
-The status is decided when word 0 is taken. A request that is accepted but cut off by either reset before it completes is dropped on both sides and never replayed.
+The status is decided, and a readback frame's copy taken, when word 0 is taken. A read that completes at that edge is not in the copy, which still shows it pending.
+
+A request that either reset cuts off is never replayed, and a cut write is applied whole or not at all. A ring reset drops a register request that the core has not yet applied and a table request whose lane-B slot has not been taken. A table write whose slot was taken completes and is counted, while the answer of a read is lost. What ``rst_n`` does is given in `Resets and modes`_.
 
 Readback
 ~~~~~~~~
 
-The ring side counts accepted reads in 8 bits, from 0 after a ring reset, and gives each read the next number. The readback register holds the answer of the latest completed read:
+The ring side counts posted reads in 8 bits, from 0 after a ring reset, and gives each read the next number. The readback register holds the answer of the latest completed read:
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +509,7 @@ The ring side counts accepted reads in 8 bits, from 0 after a ring reset, and gi
      - Content
    * - 1
      - 15
-     - pending: a read was accepted and has neither completed nor been dropped
+     - pending: a read was posted and has neither completed nor been dropped
    * - 1
      - 14:8
      - 0
@@ -523,7 +525,7 @@ The ring side counts accepted reads in 8 bits, from 0 after a ring reset, and gi
 
 A read's answer is in the readback register at most 8 ``ring_clk`` cycles after the edge that takes the read's word 3. With frames back to back, the third frame after a read therefore returns its answer. A read dropped by a reset clears pending and leaves the data and number unchanged, so the master sees a stale number. Data and number are reset only by ``ring_rst_n``.
 
-A write or read posted while another request is in the crossing is refused as busy (status 2). A write completes in the crossing within 4 ``ring_clk`` cycles, so back-to-back write frames are all accepted. A read holds the crossing until its answer arrives, so a write or read frame whose word 0 comes within 8 cycles of the read's word 3 may be refused. Readback frames are never busy.
+The crossing carries one request at a time, so requests are applied in the order of their frames, and a read returns the effect of every earlier write. The core captures a request into its own registers one ``clk`` cycle after the request's toggle leaves the synchronizer and decodes it in the next cycle. A write is applied, at one ``clk`` edge for a register and at its slot edge for a table word, and completes in the crossing within 4 ``ring_clk`` cycles of the edge that takes its word 3. The next frame's word 3 comes at least 4 cycles later, so back-to-back write frames are all accepted and posted. A read holds the crossing until its answer arrives. A write or read frame whose word 0 is taken while a read is pending is refused as busy (status 2), which can happen within 8 cycles of the read's word 3. Readback frames are never busy.
 
 Registers
 ~~~~~~~~~
@@ -637,11 +639,11 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Event
      - What is seen
    * - ``rst_n`` low
-     - ``in_x_ready`` and ``out_x_valid`` low, frames in flight lost, ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` at reset values, every frame for the VTU refused (status 3), tables unchanged, a request in the crossing dropped
+     - ``in_x_ready`` and ``out_x_valid`` low, frames in flight lost, ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` at reset values, every frame for the VTU refused (status 3), tables unchanged, a request in the crossing dropped (a table write that the macro is about to take is completed, as below)
    * - ``rst_n`` released
      - lanes stay closed until the master sets ``ENABLE``; ring frames whose word 0 comes within 4 ``ring_clk`` cycles of the release may still be refused
    * - ``ring_rst_n`` low
-     - ``ring_out_valid`` low from the next ``ring_clk`` edge, ring words dropped, a request in the crossing dropped, lookups go on with the registers and tables as they stand
+     - ``ring_out_valid`` low from the next ``ring_clk`` edge, ring words dropped, a request in the crossing dropped unless the core has applied it or given it its slot (see `Frames`_), lookups go on with the registers and tables as they stand
    * - ``ring_rst_n`` released
      - words taken at the first two ``ring_clk`` edges after the release are dropped; after them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts
 
@@ -652,4 +654,4 @@ A lane-B write is cancelled when ``rst_n`` falls more than one cycle before the 
 RTL freeze
 ----------
 
-The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit.
+The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. Commit ``10ae0a4`` added the core registers that capture a ring request before it is decoded, which adds one ``clk`` cycle inside the block and moves no figure of this chapter.
