@@ -14,52 +14,41 @@ foreach lib [glob $kit/sram/lib/*.lib] {
 }
 
 # wire parasitics before extraction
-# The kit's per-layer figures are nominal. Each corner scales them by the ratio
-# of the extraction rules that sign-off uses (max RC at ss, min RC at ff) to the
-# nominal rules, taken for an isolated wire over the substrate.
-proc rule_figures {path} {
-    set channel [open $path r]
-    set lines [split [read $channel] \n]
-    close $channel
-    set figures {}
-    for {set i 0} {$i < [llength $lines]} {incr i} {
-        set line [lindex $lines $i]
-        if {[regexp {^Metal (\d) RESOVER 0$} $line -> metal]} {
-            dict set figures $metal r [lindex [lindex $lines $i+2] 3]
-        } elseif {[regexp {^Metal (\d) OVER 0$} $line -> metal]} {
-            lassign [lindex $lines $i+4] spacing coupling fringe
-            dict set figures $metal c [expr {$coupling + $fringe}]
-        }
-    }
-    return $figures
+# The layer figures are fitted to the extraction of a routed database, with
+# the max rules at ss and the min rules at ff, so that coupling to neighbours
+# is included. Global route repair reads them with the kit's vias.
+set_layer_rc -corner ss -layer li1 -capacitance 1.60e-04 -resistance 9.54e-02
+set_layer_rc -corner ss -layer met1 -capacitance 1.79e-04 -resistance 1.55e-03
+set_layer_rc -corner ss -layer met2 -capacitance 1.73e-04 -resistance 1.55e-03
+set_layer_rc -corner ss -layer met3 -capacitance 2.17e-04 -resistance 2.11e-04
+set_layer_rc -corner ss -layer met4 -capacitance 1.82e-04 -resistance 1.73e-04
+set_layer_rc -corner ss -layer met5 -capacitance 1.70e-04 -resistance 2.28e-05
+set_layer_rc -corner ff -layer li1 -capacitance 1.37e-04 -resistance 5.36e-02
+set_layer_rc -corner ff -layer met1 -capacitance 1.56e-04 -resistance 8.60e-04
+set_layer_rc -corner ff -layer met2 -capacitance 1.41e-04 -resistance 8.60e-04
+set_layer_rc -corner ff -layer met3 -capacitance 1.85e-04 -resistance 1.07e-04
+set_layer_rc -corner ff -layer met4 -capacitance 1.56e-04 -resistance 7.00e-05
+set_layer_rc -corner ff -layer met5 -capacitance 1.46e-04 -resistance 1.35e-05
+foreach corner {ss ff} {
+    set_layer_rc -corner $corner -via mcon -resistance 9.249e-03
+    set_layer_rc -corner $corner -via via -resistance 4.5e-03
+    set_layer_rc -corner $corner -via via2 -resistance 3.369e-03
+    set_layer_rc -corner $corner -via via3 -resistance 3.766e-04
+    set_layer_rc -corner $corner -via via4 -resistance 5.8e-06
 }
 
-set nominal_rc {}
-set channel [open $kit/sky130hd/setRC.tcl r]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)} $line -> layer cap res]} {
-        dict set nominal_rc $layer [list $cap $res]
-    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via res]} {
-        dict set nominal_rc $via [list {} $res]
-    }
-}
-close $channel
-
-set nominal [rule_figures $rules_dir/rules.openrcx.sky130A.nom.calibre]
-foreach {corner deck} {ss max ff min} {
-    set scaled [rule_figures $rules_dir/rules.openrcx.sky130A.$deck.calibre]
-    foreach {metal layer} {1 li1 2 met1 3 met2 4 met3 5 met4 6 met5} {
-        lassign [dict get $nominal_rc $layer] cap res
-        set cap [expr {$cap * [dict get $scaled $metal c] / [dict get $nominal $metal c]}]
-        set res [expr {$res * [dict get $scaled $metal r] / [dict get $nominal $metal r]}]
-        set_layer_rc -corner $corner -layer $layer -capacitance $cap -resistance $res
-    }
-    foreach via {mcon via via2 via3 via4} {
-        set_layer_rc -corner $corner -via $via -resistance [lindex [dict get $nominal_rc $via] 1]
-    }
+# Placement and clock tree estimates follow Steiner trees, which have neither
+# the router's vias nor its detours, so their figures stand above every
+# layer's. The layer lists only give the pins their via stacks, and the
+# figures after them replace the lists' averages.
+foreach corner {ss ff} {
     set_wire_rc -corner $corner -signal -layers {met1 met2 met3 met4}
     set_wire_rc -corner $corner -clock -layers {met3 met4}
 }
+set_wire_rc -corner ss -signal -resistance 1.49e-03 -capacitance 2.02e-04
+set_wire_rc -corner ss -clock -resistance 3.25e-04 -capacitance 2.33e-04
+set_wire_rc -corner ff -signal -resistance 9.21e-04 -capacitance 1.65e-04
+set_wire_rc -corner ff -clock -resistance 1.81e-04 -capacitance 1.95e-04
 
 # The kit's probe cells carry metal on every layer and the low-power cells
 # need a second supply.
