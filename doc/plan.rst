@@ -124,12 +124,62 @@ Each header stage's clock gate and its 275 to 290 flops are placed together in a
 Clocks
 ------
 
-``clk`` reaches about 13,000 flops and the 20 clock pins of the ten macros. The farthest sink is about 3.1 mm from the pin, and insertion delay must stay at or below 3.5 ns with skew at or below 0.6 ns at ss. The tree is therefore designed. A ``clkbuf_16`` at the south pin drives a trunk up the column gap to the channel root, which drives the register branch and a gate root. The register branch, the gate root's net to the 32 clock gates and each gate's own net get balanced trees from the tree builder, and buffer stages ahead of the earlier branch bring the mean arrivals of the gated and free registers together. The macros' clock pins, and any register that the tree builder hangs above the leaves, join the nearest leaf of the register tree. The trunk carries a rule of twice the width and spacing. It aims at 3.0 ns and 0.45 ns, which also keeps the port registers within 0.5 ns of the mean arrival. Consecutive stages of the header delay line should take their clock gates from one local buffer, because hold at ff with 50 ps uncertainty binds where one flop feeds the next directly. The flow reports how many of the 28 pairs do. ``ring_clk`` enters through a ``clkbuf_16`` at its south pin, which drives a small tree of its own.
+``clk`` reaches about 12,560 flops and the 20 clock pins of the ten macros. The farthest sink is about 3.1 mm from the pin, and insertion delay must stay at or below 3.5 ns with skew at or below 0.6 ns at ss. The flow builds the tree by script, and the tree builder serves only ``ring_clk``.
+
+The channel is cut into 16 columns of 173 um, one for each header stage and one for the rewrite registers. A ``buf_16`` at the ``clk`` pin drives the trunk up the column gap and along the channel's centre line to the root at the middle of the core. From there an H-tree of ``clkinv_16`` stages on the centre line (root, halves, quarters) reaches an inverter for each side of every column, 32 in all. Each node drives each child with an inverter of its own. A column inverter drives the clock gates on its side, a head for the free registers there, and the heads of the outer strips whose gap lies in the column. Every branch then has a head, ``buf_16`` branch buffers and one row of leaves. The head of a gated branch is its clock gate (``sdlclkp_4``). The head of a free or strip branch is a ``clkbuf`` whose size is chosen so that its registers' mean arrival is nearest to the gated registers' mean. A branch buffer that would drive over 0.15 pF gets clones, up to six, beside the gate or at the centre of their part. A leaf is a ``clkbuf_8`` with at most 24 sinks within 150 um, and each macro clock pin has a ``clkbuf_4`` of its own. Every register and macro pin therefore sits below the same eight stages, and balance comes from the structure, not from delay stages. The strips are reached only through the gap east of each macro, so their registers and the macros' ``clk1`` pins form one branch for each macro. Skew at the macro pins counts against the half cycle of the falling-edge read.
+
+The budget below is the clock tree stage's estimate at ss on the latest path, with clock wires at 0.233 fF/um, the figure fitted to the extraction of a routed build (about 1.25 times the kit's layer average). Loads include wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Delay (ns)
+   * - input and port buffer, trunk of 1.2 mm
+     - ``buf_16``
+     - 0.36
+     - 0.60
+   * - root, one inverter for each half
+     - ``clkinv_16``
+     - 0.24
+     - 0.56
+   * - half, one inverter for each quarter
+     - ``clkinv_16``
+     - 0.16
+     - 0.32
+   * - quarter, one inverter for each pair of columns
+     - ``clkinv_16``
+     - 0.21
+     - 0.30
+   * - column side
+     - ``clkinv_16``
+     - 0.06 to 0.14
+     - 0.19 to 0.25
+   * - head: clock gate, or sized ``clkbuf``
+     - ``sdlclkp_4``, ``clkbuf_2`` to ``clkbuf_16``
+     - 0.03 to 0.12
+     - 0.45 to 0.57
+   * - branch buffer
+     - ``buf_16``
+     - 0.10 to 0.26
+     - 0.33 to 0.55
+   * - leaf
+     - ``clkbuf_8``
+     - 0.04 to 0.14
+     - 0.30 to 0.60
+   * - latest sink, estimated
+     -
+     -
+     - 3.59
+
+The trunk and the root's two nets carry a rule of twice the width and spacing. The estimate gives a median arrival of 3.13 ns and 99% of the sinks by 3.52 ns. The rewrite registers are latest, since each rewrite gate spreads 342 flops over 290 by 420 um. The earlier shape, a trunk and channel root with the tree builder's balanced trees below a register branch and a gate root, measured 5.18 ns and 0.83 ns in the fourth pass. Consecutive stages of the header delay line stand in neighbouring columns, so their gates share at most a quarter's inverter. Hold at ff with 50 ps uncertainty binds where one flop feeds the next directly, and hold repair covers it. ``ring_clk`` enters through a ``buf_16`` at its south pin, which drives a tree of its own from the tree builder.
 
 Routing and repair
 ------------------
 
-Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Timing is repaired on the global routes, and the design is then routed in detail. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route.
+Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route.
 
 Power
 -----

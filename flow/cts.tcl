@@ -30,7 +30,16 @@ proc add_buffer {name master input_net x y} {
     return $inst
 }
 
-proc output_net {inst} { return [[$inst findITerm X] getNet] }
+proc output_net {inst} {
+    set iterm [$inst findITerm X]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm Y] }
+    return [$iterm getNet]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
 
 # floorplan figures
 set south_top 0
@@ -48,12 +57,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set channel_y [expr {($south_top + $north_bottom) / 2}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
-# macro clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers. Their pins are taken off here and hung on leaves of
-# the register tree once it is built.
+# macro clock pins off the net
+# Each macro clock pin gets a leaf of its own below its column's region or
+# its strip, at the depth of the registers.
 set port_buffer [port_buffer clk]
 set clock_net [output_net $port_buffer]
 set macro_pins {}
@@ -68,18 +75,11 @@ foreach inst $macros {
 
 # trunk
 # clk enters at the column gap nearest the middle of the south edge. The port
-# buffer drives the trunk up the gap to the channel root, which drives the
-# register branch, and to the gate root beside it.
-# Every clkbuf stage costs 0.35 to 0.5 ns at ss, and a trunk net that also
-# spans the channel slowed its loads by 0.6 ns, so the roots stand at the end
-# of the gap. Up to the fourth pass the channel root fed a register branch
-# driver and the gate root, two stages that only passed the clock on (0.2 to
-# 0.25 ns each at ss); the channel root now drives the register branch itself.
-$port_buffer swapMaster $clock_master
+# buffer drives the trunk up the gap and along the channel's centre line to
+# the root at the middle of the core.
+$port_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set pin_x [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2.0 / $dbu}]
 place_at $port_buffer [expr {$pin_x - 5}] [expr {[$core yMin] / double($dbu)}]
-set root [add_buffer clk_channel $clock_master $clock_net [expr {$pin_x - 5}] $channel_y]
-set register_driver $root
 
 # ring_clk port buffer
 # The placer left it beside the ring node in the channel, and the port net
@@ -141,225 +141,417 @@ $ring_buffer setLocation $spot_x $spot_y
 $ring_buffer setPlacementStatus PLACED
 puts [format "ring_clk port buffer at %.2f %.2f" [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]]
 
+# sinks of clk
 set gates {}
+set free_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $port_buffer || $inst eq $root} continue
+    if {$inst eq $port_buffer} continue
     $iterm disconnect
     if {[$inst findITerm GCLK] ne "NULL"} {
         lappend gates $inst
     } else {
-        $iterm connect [output_net $register_driver]
+        lappend free_pins $iterm
     }
 }
-puts "trunk: [llength $gates] clock gates, [llength [[output_net $register_driver] getITerms]] pins on the register branch"
+puts "clk sinks: [llength $gates] clock gates, [llength $free_pins] free registers, [llength $macro_pins] macro pins"
 
-# gate branch
-# The 32 gates hang on a tree of their own, built with the branch trees below
-# from a gate root beside the channel root. The header bands put consecutive
-# stages 173 um apart, so that the tree builder's clusters give neighbouring
-# stages one local buffer, which is reported below. Group buffers and a
-# driver for each band half, in place of this tree, made the gated registers
-# 0.3 ns later.
-proc centre {inst} {
-    set box [$inst getBBox]
+# tree shape
+# The channel is cut into 16 columns, one for each header stage and one for
+# the rewrite registers. An H-tree of clkinv_16 stages on the channel's
+# centre line (root, halves, quarters) reaches an inverter for each side of
+# every column. Each of these drives the clock gates on its side, a head for
+# the free registers there, and the heads of the strips whose gap lies in the
+# column. Every branch then has a head (the gate itself, or a clkbuf sized to
+# match it), buf_16 branch buffers and one row of leaves, so gated and free
+# registers and the macro clock pins sit at the same depth. A node drives
+# each child with an inverter of its own, which keeps each net near 0.2 pF.
+set columns 16
+set core_left [expr {[$core xMin] / double($dbu)}]
+set column_width [expr {[$core dx] / double($dbu) / $columns}]
+proc column_of {x} {
+    return [expr {max(0, min($::columns - 1, int(($x - $::core_left) / $::column_width)))}]
+}
+proc column_x {column} { return [expr {$::core_left + ($column + 0.5) * $::column_width}] }
+
+proc pin_point {iterm} {
+    set inst [$iterm getInst]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-set gate_root [add_buffer clk_gates $clock_master $clock_net [expr {$pin_x - 5}] [expr {$channel_y + 2.72}]]
-foreach gate $gates { [$gate findITerm CLK] connect [output_net $gate_root] }
-set gate_drivers [list $gate_root]
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
 
-# heavy tree nets
-# The tree builder sizes its nets with the estimated wire capacitance, and
-# extraction of the third pass gave the long tree nets 1.7 to 1.8 times that.
-# In the antenna stage of the fourth pass the root of the register branch
-# drove 0.43 pF at ss in 0.58 ns with 0.65 ns of slew, which made the next
-# level 0.54 ns slow with 0.04 pF of load, and one upper net drove 15 leaves
-# over 0.57 pF in 0.81 ns. The timing of a clkbuf_16 at ss is set by its load,
-# not by the wire's resistance, so each tree net whose estimated load, scaled
-# by 1.7, is over 0.15 pF gets clones of its driver beside it, each driving a
-# share of the loads, split at the median of their wider spread, up to four
-# ways. A net that drives clock gates is split two ways at most and once, so
-# that consecutive header stages keep one driver or two side by side on one
-# net.
-set split_bound 0.15
-set split_scale 1.7
-set split_count 0
-set gate_split {}
+# groups of sinks below the column drivers
+# A group is keyed by column and side. The outer strips are reached only
+# through the gap to the east of each macro, so their registers and the
+# macros' clk1 pins form a group for each macro, fed from the column that
+# holds its gap.
+set north_top 0
+set south_bottom 1e9
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set south_bottom [expr {min($south_bottom, [$box yMin] / double($dbu))}]
+    } else {
+        set north_top [expr {max($north_top, [$box yMax] / double($dbu))}]
+    }
+}
+proc macro_over {x side} {
+    set found ""
+    set best 1e9
+    foreach inst $::macros {
+        if {($side eq "north") == ([$inst getOrient] eq "MX")} continue
+        set box [$inst getBBox]
+        set distance [expr {max(0, [$box xMin] / double($::dbu) - $x, $x - [$box xMax] / double($::dbu) - 60)}]
+        if {$distance < $best} {
+            set found $inst
+            set best $distance
+        }
+    }
+    return $found
+}
 
-proc load_point {iterm} {
+# a point inside a macro moves to just outside its nearest edge
+proc clear_of_macros {x y} {
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] / double($::dbu) - 3}]
+        set right [expr {[$box xMax] / double($::dbu) + 3}]
+        set bottom [expr {[$box yMin] / double($::dbu) - 3}]
+        set top [expr {[$box yMax] / double($::dbu) + 3}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                       [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+proc gap_x {macro} {
+    return [expr {[[$macro getBBox] xMax] / double($::dbu) + 30}]
+}
+
+set groups {}
+proc add_sink {key iterm x y} {
+    dict lappend ::groups $key [list $iterm $x $y]
+}
+foreach iterm [concat $free_pins $macro_pins] {
+    lassign [pin_point $iterm] x y
     set inst [$iterm getInst]
-    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$inst getMaster] isBlock]} {
+        set side [expr {[$inst getOrient] eq "MX" ? "south" : "north"}]
+        if {[[$iterm getMTerm] getName] eq "clk1"} {
+            add_sink [list strip $side [$inst getName]] $iterm $x $y
+        } else {
+            add_sink [list region $side [column_of $x]] $iterm $x $y
+        }
+    } elseif {$y > $north_top} {
+        add_sink [list strip north [[macro_over $x north] getName]] $iterm $x $y
+    } elseif {$y < $south_bottom} {
+        add_sink [list strip south [[macro_over $x south] getName]] $iterm $x $y
+    } else {
+        add_sink [list region [expr {$y >= $channel_y ? "north" : "south"}] [column_of $x]] $iterm $x $y
+    }
 }
 
-proc bisect {loads parts} {
-    if {$parts <= 1 || [llength $loads] < 2} { return [list $loads] }
-    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+# leaves
+# A branch's sinks are halved along their wider spread until each part holds
+# at most 24 pins within 150 um (width plus height), and each part gets a
+# clkbuf_8 at its centre. A macro clock pin gets a clkbuf_4 of its own.
+set leaf_size 24
+set leaf_spread 150.0
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set macro_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_count 0
+proc halves {points limit} {
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $points] <= $limit && $spread <= $::leaf_spread} { return [list $points] }
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set left_parts [expr {$parts / 2}]
-    set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($left_parts) / $parts)))}]
-    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $left_parts] \
-                   [bisect [lrange $sorted $cut end] [expr {$parts - $left_parts}]]]
+    set sorted [lsort -real -index $axis $points]
+    set cut [expr {[llength $sorted] / 2}]
+    return [concat [halves [lrange $sorted 0 [expr {$cut - 1}]] $limit] [halves [lrange $sorted $cut end] $limit]]
 }
-
-proc split_heavy {} {
-    set nets 0
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
-        }
-        if {$driver eq "" || [llength $loads] < 2 || [dict exists $::gate_split [$net getName]]} continue
-        set master [[$driver getMaster] getName]
-        if {![string match sky130_fd_sc_hd__clkbuf_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
-        set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL" || [$input getBTerms] ne ""} continue
-        set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
-        if {$sta_net eq ""} continue
-        set load [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e12 * $::split_scale}]
-        if {$load <= $::split_bound} continue
-        set gated 0
-        foreach iterm $loads {
-            if {[[$iterm getInst] findITerm GCLK] ne "NULL"} { set gated 1 }
-        }
-        set parts [expr {min([llength $loads], $gated ? 2 : 4, int(ceil($load / $::split_bound)))}]
-        if {$gated} { dict set ::gate_split [$net getName] 1 }
-        set points {}
-        foreach iterm $loads { lappend points [list $iterm {*}[load_point $iterm]] }
-        set groups [bisect $points $parts]
-        lassign [$driver getLocation] x y
-        foreach group [lrange $groups 1 end] {
-            set name clk_split_[incr ::split_count]
-            set clone [odb::dbInst_create $::block [$driver getMaster] $name]
-            set clone_net [odb::dbNet_create $::block ${name}_out]
-            $clone_net setSigType CLOCK
-            if {$gated} { dict set ::gate_split [$clone_net getName] 1 }
-            [$clone findITerm A] connect $input
-            [$clone findITerm X] connect $clone_net
-            $clone setLocation $x $y
-            $clone setPlacementStatus PLACED
-            foreach point $group {
-                set iterm [lindex $point 0]
-                $iterm disconnect
-                $iterm connect $clone_net
-            }
-        }
-        incr nets
+proc add_leaves {net points} {
+    set macros {}
+    set registers {}
+    foreach point $points {
+        if {[[[[lindex $point 0] getInst] getMaster] isBlock]} { lappend macros $point } else { lappend registers $point }
     }
-    return $nets
-}
-
-# A split net's clones carry loads of their own, and the net above gains
-# their inputs, so the split runs in rounds.
-proc split_rounds {} {
-    for {set round 1} {$round <= 3} {incr round} {
-        estimate_parasitics -placement
-        set before $::split_count
-        set nets [split_heavy]
-        puts "heavy tree nets, round $round: $nets split, [expr {$::split_count - $before}] clones"
-        if {!$nets} break
+    set parts [halves $registers $::leaf_size]
+    foreach point $macros { lappend parts [list $point] }
+    foreach part $parts {
+        if {![llength $part]} continue
+        set master [expr {[[[[lindex $part 0 0] getInst] getMaster] isBlock] ? $::macro_leaf_master : $::leaf_master}]
+        lassign [clear_of_macros {*}[centroid $part]] x y
+        set leaf [add_buffer clk_leaf_[incr ::leaf_count] $master $net $x $y]
+        foreach point $part { [lindex $point 0] connect [output_net $leaf] }
     }
-    estimate_parasitics -placement
 }
 
-# branch trees
-# Each listed net gets a balanced tree of its own: the register branch, every
-# gated branch and ring_clk.
-set tree_nets [list [[output_net $register_driver] getName]]
-foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
-lappend tree_nets [[output_net [port_buffer ring_clk]] getName]
-lappend tree_nets [[output_net $gate_root] getName]
+# A region with few registers would be clocked early by a lightly loaded
+# buffer, so it joins the nearest larger region on its side.
+set small_group 16
+dict for {key points} $groups {
+    lassign $key kind side column
+    if {$kind ne "region" || [llength $points] >= $small_group} continue
+    set nearest ""
+    foreach other [dict keys $groups] {
+        lassign $other other_kind other_side other_column
+        if {$other_kind ne "region" || $other_side ne $side || $other eq $key} continue
+        if {[llength [dict get $groups $other]] < $small_group} continue
+        if {$nearest eq "" || abs($other_column - $column) < abs([lindex $nearest 2] - $column)} { set nearest $other }
+    }
+    if {$nearest eq ""} continue
+    dict set groups $nearest [concat [dict get $groups $nearest] $points]
+    dict unset groups $key
+}
 
+# branches
+# Each gate keeps its place, with its branch buffer beside it. A region's
+# head and branch buffer stand at the centre of its free registers. A strip's
+# head stands at the channel end of its gap and its branch buffer at the
+# centre of the strip's registers.
+set gate_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set branches {}
+set gate_buffers {}
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_point $iterm] x y
+        lappend points [list $iterm $x $y]
+        $iterm disconnect
+    }
+    lassign [centre $gate] x y
+    set gate_buffer [add_buffer [$gate getName]_buffer $gate_buffer_master $net $x $y]
+    lappend gate_buffers $gate_buffer
+    add_leaves [output_net $gate_buffer] $points
+    dict lappend branches [list [expr {$y >= $channel_y ? "north" : "south"}] [column_of $x]] [$gate findITerm CLK]
+}
+set head_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set heads {}
+set region_buffers {}
+dict for {key points} $groups {
+    lassign $key kind side where
+    if {$kind eq "region"} {
+        lassign [clear_of_macros {*}[centroid $points]] x y
+        set head_x $x
+        set head_y $y
+        set column $where
+        set name clk_region_${side}_$column
+    } else {
+        set macro [$block findInst $where]
+        set head_x [gap_x $macro]
+        set head_y [expr {$side eq "north" ? $north_bottom - 5 : $south_top + 5}]
+        lassign [clear_of_macros {*}[centroid $points]] x y
+        set column [column_of $head_x]
+        set name clk_strip_${side}_[string map {/ _} [file dirname [file dirname $where]]]
+    }
+    set head [odb::dbInst_create $block $head_master ${name}_head]
+    set head_net [odb::dbNet_create $block ${name}_head_out]
+    $head_net setSigType CLOCK
+    [$head findITerm X] connect $head_net
+    place_at $head $head_x $head_y
+    lappend heads $head
+    set buffer [add_buffer $name $gate_buffer_master $head_net $x $y]
+    lappend region_buffers $buffer
+    add_leaves [output_net $buffer] $points
+    dict lappend branches [list $side $column] [$head findITerm A]
+}
+
+# upper tree
+# node NAME X Y CHILDREN: an inverter for each child at X Y, each driving the
+# input pins that the child lists
+proc node {name x y inputs} {
+    set drivers {}
+    set count 0
+    foreach child $inputs {
+        set buffer [odb::dbInst_create $::block $::node_master ${name}_[incr count]]
+        set net [odb::dbNet_create $::block ${name}_${count}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach iterm $child { $iterm connect $net }
+        place_at $buffer $x $y
+        lappend drivers [$buffer findITerm A]
+    }
+    return $drivers
+}
+
+set node_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+
+# column drivers, one for each side of a column
+set column_inputs {}
+for {set column 0} {$column < $columns} {incr column} {
+    set inputs {}
+    foreach side {north south} {
+        if {![dict exists $branches [list $side $column]]} continue
+        lappend inputs {*}[node clk_column_${side}_$column [column_x $column] $channel_y \
+            [list [dict get $branches [list $side $column]]]]
+    }
+    lappend column_inputs $inputs
+}
+
+# quarters drive two pairs of columns, halves two quarters, the root two halves
+set quarter_inputs {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set first [expr {4 * $quarter}]
+    set x [expr {([column_x $first] + [column_x [expr {$first + 3}]]) / 2}]
+    lappend quarter_inputs [node clk_quarter_$quarter $x $channel_y [list \
+        [concat [lindex $column_inputs $first] [lindex $column_inputs [expr {$first + 1}]]] \
+        [concat [lindex $column_inputs [expr {$first + 2}]] [lindex $column_inputs [expr {$first + 3}]]]]]
+}
+set half_inputs {}
+for {set half 0} {$half < 2} {incr half} {
+    set x [expr {([column_x [expr {8 * $half}]] + [column_x [expr {8 * $half + 7}]]) / 2}]
+    lappend half_inputs [node clk_half_$half $x $channel_y \
+        [list [lindex $quarter_inputs [expr {2 * $half}]] [lindex $quarter_inputs [expr {2 * $half + 1}]]]]
+}
+set root_inputs [node clk_root [expr {([column_x 7] + [column_x 8]) / 2}] $channel_y $half_inputs]
+foreach iterm $root_inputs { $iterm connect $clock_net }
+set root_nets {}
+foreach iterm $root_inputs { lappend root_nets [output_net [$iterm getInst]] }
+
+# heavy branches
+# A branch driver whose leaves load it over 0.15 pF gets clones, up to six,
+# each driving a part of its leaves, so that every branch keeps its depth.
+# A gate's clones stand beside it, since the gate is weak, and a region's at
+# the centre of their part.
+proc parts_of {points parts} {
+    if {$parts <= 1 || [llength $points] < 2} { return [list $points] }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set left [expr {$parts / 2}]
+    set cut [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * double($left) / $parts)))}]
+    return [concat [parts_of [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+                   [parts_of [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
+set branch_bound 0.15
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clones 0
+foreach driver [concat $gate_buffers $region_buffers] {
+    set net [output_net $driver]
+    set load [expr {[[get_nets [string map {\\ {}} [$net getName]]] capacitance [sta::cmd_scene] max] * 1e12}]
+    if {$load <= $branch_bound} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend points [list $iterm {*}[pin_point $iterm]]
+    }
+    set parts [expr {min(6, [llength $points], int(ceil($load / $branch_bound)))}]
+    set count 0
+    set gated [expr {[lsearch -exact $gate_buffers $driver] >= 0}]
+    foreach part [parts_of $points $parts] {
+        lassign [clear_of_macros {*}[centroid $part]] x y
+        if {$gated} { lassign [centre $driver] x y }
+        if {[incr count] == 1} {
+            place_at $driver $x $y
+            continue
+        }
+        set clone [add_buffer [$driver getName]_$count [$driver getMaster] [[$driver findITerm A] getNet] $x $y]
+        foreach point $part {
+            [lindex $point 0] disconnect
+            [lindex $point 0] connect [output_net $clone]
+        }
+        if {[lsearch -exact $region_buffers $driver] >= 0} { lappend region_buffers $clone }
+        incr clones
+    }
+}
+puts "heavy branches: $clones clones"
+
+# ring_clk tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets [[output_net [port_buffer ring_clk]] getName] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
-split_rounds
+estimate_parasitics -placement
 
 # arrivals
 # The timer's pin names carry no escapes, the database's do.
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] { dict set register_pins [get_full_name $pin] $pin }
-
-proc sink_pins {net} {
-    set pins {}
+proc leaf_arrivals {net} {
+    set arrivals {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[$inst findITerm GCLK] eq "NULL" && [$inst findITerm X] ne "NULL"} {
-            lappend pins {*}[sink_pins [output_net $inst]]
-        } else {
-            set name [string map {\\ {}} [$iterm getName]]
-            if {[dict exists $::register_pins $name]} { lappend pins [dict get $::register_pins $name] }
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend arrivals {*}[leaf_arrivals [[$inst findITerm GCLK] getNet]]
+            continue
         }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    set count 0
-    foreach pin $pins {
+        if {[$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL"} {
+            lappend arrivals {*}[leaf_arrivals [output_net $inst]]
+            continue
+        }
+        set name [string map {\\ {}} [$iterm getName]]
+        if {[dict exists $::register_pins $name]} {
+            set pin [dict get $::register_pins $name]
+        } else {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+        }
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path eq "NULL"} continue
-        set total [expr {$total + [$path arrival] * 1e9}]
-        incr count
+        if {$path ne "NULL"} { lappend arrivals [expr {[$path arrival] * 1e9}] }
     }
-    if {!$count} { error "no clock arrival at [llength $pins] register pins" }
-    return [expr {$total / $count}]
+    return $arrivals
 }
-
-set gated_pins {}
-foreach gate $gates { lappend gated_pins {*}[sink_pins [[$gate findITerm GCLK] getNet]] }
-set free_pins [sink_pins [output_net $register_driver]]
-puts "registers: [llength $gated_pins] gated, [llength $free_pins] free"
+proc mean {values} {
+    if {![llength $values]} { return 0.0 }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 
 # branch balance
-# The gated registers sit below the gates' tree, a clock gate and a tree of
-# their own, the free registers below their tree alone. The earlier side is
-# delayed at its drivers by buffer stages until the two means agree within
-# half a stage.
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
-set early [expr {$gap > 0 ? [list $register_driver] : $gate_drivers}]
-set stages 0
-set step 0.0
-while {1} {
-    set gated_mean [mean_arrival $gated_pins]
-    set free_mean [mean_arrival $free_pins]
-    set remaining [expr {$gap > 0 ? $gated_mean - $free_mean : $free_mean - $gated_mean}]
-    puts [format "branch means: gated %.3f ns, free %.3f ns after %d stages" $gated_mean $free_mean $stages]
-    if {$stages == 1} { set step [expr {$previous - $remaining}] }
-    if {$remaining < max(0.05, $step / 2) || $stages >= 16} break
-    set previous $remaining
-    foreach driver $early {
-        set input [$driver findITerm A]
-        set feed [$input getNet]
-        lassign [$driver getLocation] x y
-        set stage [add_buffer [$driver getName]_delay$stages $delay_master $feed \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72 * ($stages + 1)}]]
-        $input disconnect
-        $input connect [output_net $stage]
+# A region or strip head is sized so that its registers' mean arrival is
+# nearest to the gated registers' mean.
+sta::worst_slack_cmd max
+set gated {}
+foreach gate $gates { lappend gated {*}[leaf_arrivals [[$gate findITerm GCLK] getNet]] }
+set target [mean $gated]
+puts [format "gated registers: %d, mean arrival %.3f ns" [llength $gated] $target]
+set sizes {}
+foreach buffer $heads {
+    set best ""
+    set best_gap 1e9
+    foreach size {16 8 4 2} {
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+        sta::worst_slack_cmd max
+        set gap [expr {abs([mean [leaf_arrivals [output_net $buffer]]] - $target)}]
+        if {$gap < $best_gap} {
+            set best $size
+            set best_gap $gap
+        }
     }
-    incr stages
-    estimate_parasitics -placement
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$best]
+    dict incr sizes clkbuf_$best
 }
-set names {}
-foreach driver $early { lappend names [$driver getName] }
-puts "delay stages ahead of [join $names {, }]: $stages"
+puts "region and strip heads: $sizes"
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set all {}
+foreach net $root_nets { lappend all {*}[leaf_arrivals $net] }
+set sorted [lsort -real $all]
+puts [format "clk sinks %d: earliest %.3f, median %.3f, latest %.3f ns (estimated at ss)" [llength $sorted] \
+    [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
 
 # gates of consecutive stages
-# The delay line's hold margin needs consecutive stages on one local buffer,
-# or on two clones of one driver, and their gates' clocks within 0.1 ns of
-# each other (estimated at ss).
+# Consecutive header stages stand in neighbouring columns, so their gates
+# share at most a quarter's inverter. The skew between them is reported
+# (estimated at ss), and hold repair covers the rest.
 proc gate_driver {gate} {
     foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -400,156 +592,6 @@ foreach lane {u_header_a u_header_b} {
 puts "consecutive header stages on one local buffer: $shared of $pairs, on two buffers of one net: $siblings"
 puts [format "largest gate clock skew between consecutive header stages: %.3f ns" $pair_skew]
 
-# leaves of the register tree
-# A leaf is a net whose driver feeds no other buffer. The macro clock pins
-# join the leaf whose driver is nearest to them, and so does each register
-# that the tree builder hung on a net above the leaves, where it is clocked
-# over 0.15 ns ahead of the median leaf.
-proc is_buffer {inst} {
-    return [expr {[$inst findITerm X] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
-}
-
-proc tree_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} { lappend nets {*}[tree_nets [output_net $inst]] }
-    }
-    return $nets
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-proc net_arrival {net} {
-    set pin [get_pins [[driver $net] getName]/X]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    return [expr {[$path arrival] * 1e9}]
-}
-
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set leaves {}
-set arrivals {}
-set upper {}
-foreach net [tree_nets [output_net $register_driver]] {
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { incr buffers }
-    }
-    if {$buffers == 0} {
-        lappend leaves $net
-        lappend arrivals [net_arrival $net]
-    } else {
-        lappend upper $net
-    }
-}
-set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-
-set stragglers $macro_pins
-foreach net $upper {
-    if {$net eq [output_net $register_driver] || [net_arrival $net] > $median - 0.15} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![is_buffer [$iterm getInst]]} { lappend stragglers $iterm }
-    }
-}
-foreach iterm $stragglers {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        set box [$iterm getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    } else {
-        lassign [centre [$iterm getInst]] pin_x pin_y
-    }
-    set best ""
-    set best_distance 1e12
-    foreach net $leaves {
-        lassign [centre [driver $net]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] $best_distance]
-}
-
-puts [format "leaf median %.3f ns, %d registers and macro pins moved to a leaf" $median [llength $stragglers]]
-
-# far sinks of the leaves
-# A few leaves reach sinks up to 570 um from their driver, mostly macro clock
-# pins and the ring node's output registers by the east pins. Their wires
-# carried 0.17 pF once extracted, 1.7 times the estimate, and the ring
-# registers saw 258 ps of slew at tt. The far sinks of such a leaf move to a
-# buffer of their own at their centre, fed from the leaf driver's input.
-set reach 120.0
-set far_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf_driver [driver $net]
-    if {$leaf_driver eq "" || ![is_buffer $leaf_driver]} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[is_buffer [$iterm getInst]] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-            set sinks {}
-            break
-        }
-        lappend sinks $iterm
-    }
-    lassign [centre $leaf_driver] driver_x driver_y
-    set far {}
-    foreach iterm $sinks {
-        lassign [centre [$iterm getInst]] x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $iterm $x $y] }
-    }
-    set group_number 0
-    while {[llength $far]} {
-        lassign [lindex $far 0] seed seed_x seed_y
-        set group {}
-        set rest {}
-        foreach sink $far {
-            lassign $sink iterm x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} { lappend group $sink } else { lappend rest $sink }
-        }
-        set far $rest
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach sink $group {
-            set sum_x [expr {$sum_x + [lindex $sink 1]}]
-            set sum_y [expr {$sum_y + [lindex $sink 2]}]
-        }
-        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[expr {[llength $group] > 8 ? 16 : 8}]]
-        set far_buffer [add_buffer [$leaf_driver getName]_far$group_number $master [[$leaf_driver findITerm A] getNet] \
-            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        lassign [free_spot $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $far_buffer] spot_x spot_y orient
-        $far_buffer setOrient $orient
-        $far_buffer setLocation $spot_x $spot_y
-        foreach sink $group {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect [output_net $far_buffer]
-        }
-        incr group_number
-        incr far_buffers
-    }
-}
-puts "far sinks: $far_buffers buffers added beside leaf drivers"
-split_rounds
-
 # legalization of the tree
 detailed_placement
 check_placement -verbose
@@ -579,14 +621,13 @@ detailed_placement
 check_placement -verbose
 
 # trunk wiring rule
-# The trunk and the root net are routed at double width and spacing on met3
-# and met4. The rule is given after repair, because repair on nets that carry
-# a rule stops (ODB-0445). Extracted, the long tree nets of the third pass
-# carried 1.7 to 1.8 times their estimated capacitance, but the rule on the
-# 203 tree nets above the leaves made the global router drop it net by net,
-# restarting its overflow loop each time (GRT-0273): seven nets in 20 minutes.
+# The trunk and the root's two nets are routed at double width and spacing on
+# met3 and met4. The rule is given after repair, because repair on nets that
+# carry a rule stops (ODB-0445). In the fourth pass the rule on 203 tree nets
+# made the global router drop it net by net, restarting its overflow loop
+# each time (GRT-0273), so it stays on these three.
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-foreach net [list $clock_net [output_net $root]] {
+foreach net [concat [list $clock_net] $root_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
