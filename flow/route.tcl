@@ -38,27 +38,32 @@ if {$steps eq "global"} {
     report_corners "func after global route" $out/grt_before.rpt
     puts [exec head -5 $out/grt_before.rpt]
 
-    # timing repair on global routes
-    # Repair reads the global routes' parasitics, and the whole design is
-    # routed again afterwards. With incremental routing around the root's
-    # congestion, setup repair had not finished its first pass after 15
-    # minutes.
-    set setup [sta::worst_slack_scene [sta::find_scene ss] max]
-    set hold [sta::worst_slack_scene [sta::find_scene ff] min]
-    if {$setup < 0 || $hold < 0} {
-        set_thread_count 1
+    # repair on global routes
+    # On an earlier routed database extraction found 788 nets over 0.15 pF,
+    # and the placement estimate saw 61 of them, since the router detours long
+    # nets around the macros. The global routes show them, so slew and load
+    # are repaired here with 20% margins, on one thread as in placement, and
+    # the design is routed again afterwards. With incremental routing around
+    # the root's congestion, setup repair had not finished its first pass
+    # after 15 minutes.
+    set_thread_count 1
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
         repair_timing -setup -repair_tns 100 -max_passes 50
+    }
+    if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0} {
         unset_case_analysis [get_ports {scan_en scan_mode}]
         repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
-        set_thread_count 14
-        detailed_placement
-        # without a report file, global_route writes its congestion report
-        # under a garbage name in the working folder
-        global_route -congestion_iterations 10 -allow_congestion \
-            -congestion_report_file $out/grt_repair_congestion.rpt
-        estimate_parasitics -global_routing
     }
+    set_thread_count 14
+    detailed_placement
+    # without a report file, global_route writes its congestion report
+    # under a garbage name in the working folder
+    global_route -congestion_iterations 10 -allow_congestion \
+        -congestion_report_file $out/grt_repair_congestion.rpt
 
     # Antennas are repaired after detailed routing. Here the diodes' nets are
     # routed again by the global router's maze stage around the root's
