@@ -34,7 +34,7 @@ if {$steps eq "global"} {
         error "global routing overflows in $overflow gcells, see $out/grt_congestion.rpt and $out/grt_overflow.odb"
     }
 
-    estimate_parasitics -global_routing
+    estimate_parasitics -global_routing -spef_file $out/grt_estimate.spef
     report_corners "func after global route" $out/grt_before.rpt
     puts [exec head -5 $out/grt_before.rpt]
 
@@ -43,9 +43,13 @@ if {$steps eq "global"} {
     # and the placement estimate saw 61 of them, since the router detours long
     # nets around the macros. The global routes show them, so slew and load
     # are repaired here with 20% margins, on one thread as in placement, and
-    # the design is routed again afterwards. With incremental routing around
-    # the root's congestion, setup repair had not finished its first pass
-    # after 15 minutes.
+    # the design is routed again afterwards. Repair on global-route
+    # parasitics routes each net it changes again around the root's
+    # congestion, and had reported no progress after 15 minutes, so the
+    # global routes' estimate is read over placement estimates, and a
+    # changed net is estimated from its placement.
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $out/grt_estimate_$corner.spef }
     set_thread_count 1
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20 -cap_margin 20
