@@ -7,12 +7,31 @@ set ::clock_tree_built 1
 read_sdc constraints/vtu_func.sdc
 set_propagated_clock [all_clocks]
 source flow/routing.tcl
+set block [ord::get_db_block]
 
 # antennas
 # The diodes go in ahead of the repair on the routed database, so that the
 # repair sees their load and the nets that they rerouted. In the third pass
 # they came after it, and their reroutes in the root left 1,821 slew misses.
 puts "antenna violations after detailed route: [antenna_count]"
+
+# reset nets
+# The fourth pass's antenna stage stopped four times on RESET_B pins without
+# an access point (DRT-1231), and each stop started the router again. As in
+# the eco stage, the reset nets lose their wires ahead of the global route,
+# so that the router builds them new.
+set reset_nets 0
+foreach inst [$block getInsts] {
+    foreach name {RESET_B SET_B} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr reset_nets
+    }
+}
+puts "antenna stage: $reset_nets reset nets unrouted"
 
 # The diodes' nets need fresh global routes as the detailed router's guides.
 # Without a global route in the session, the first round's detailed route
