@@ -199,8 +199,9 @@ route_until_clean $out/eco_drc.rpt
 global_connect
 
 # antennas
-# A repaired net that was rerouted can break the rule again.
-antenna_rounds 2 $out/eco_antenna_drc.rpt
+# A repaired net that was rerouted can break the rule again. Two rounds left
+# four nets in the fourth pass.
+antenna_rounds 3 $out/eco_antenna_drc.rpt
 
 write_db $out/eco.odb
 
