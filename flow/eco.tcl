@@ -48,6 +48,133 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# clock balance
+# Every sink of clk sits below the same eight stages, but after the detailed
+# route of the fifth pass the arrivals at ss spread from 2.39 to 3.35 ns: the
+# heads of small free regions drive little and no size of clkbuf slows them
+# enough, and the free regions in the root's part of the channel carry the
+# heaviest branches. Heads, branch buffers and leaves are resized towards the
+# median here, with the extraction, and only resized, so that no wire but
+# theirs is touched. Early heads may take a delay buffer.
+proc clock_output {inst} {
+    foreach name {X Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+proc tree_driver {inst} {
+    if {[[$inst getMaster] isBlock]} { return 0 }
+    set net [clock_output $inst]
+    return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+# sinks below NET as {pin arrival} at ss, with the chain of drivers above each
+proc clock_sinks {net chain} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_driver $inst]} {
+            lappend sinks {*}[clock_sinks [clock_output $inst] [concat $chain [list $inst]]]
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+        if {$pin eq ""} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path ne "NULL"} { lappend sinks [list $chain [expr {[$path arrival] * 1e9}]] }
+    }
+    return $sinks
+}
+proc all_clock_sinks {} {
+    set port_buffer [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+    sta::worst_slack_cmd max
+    return [clock_sinks [clock_output $port_buffer] [list $port_buffer]]
+}
+proc group_means {sinks level} {
+    set groups {}
+    foreach sink $sinks { dict lappend groups [lindex $sink 0 $level] [lindex $sink 1] }
+    set means {}
+    dict for {inst values} $groups { dict set means $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+    return $means
+}
+proc spread {sinks} {
+    set values [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+}
+proc max_input_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+# Heads, branch buffers and leaves whose sinks arrive over 0.1 ns from the
+# median at ss step in drive towards it, one step at a time in two rounds.
+# Leaves only grow, since they set the slew at the flops, and a step that
+# takes the slew at a driver's loads over 0.4 ns is not taken.
+proc resize_towards {inst median grow_only} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|sdlclkp|clkdlybuf4s\d+)_(\d+)$} $master -> family size]} { return 0 }
+    set sinks [clock_sinks [clock_output $inst] [list $inst]]
+    if {![llength $sinks]} { return 0 }
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    if {abs($mean - $median) < 0.1 || ($mean < $median && $grow_only)} { return 0 }
+    if {$mean < $median} {
+        set candidates [dict get {
+            buf {buf_8 buf_4 buf_2 buf_1}
+            clkbuf {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+            sdlclkp {sdlclkp_2 sdlclkp_1}
+        } [expr {[string match clkdlybuf* $family] ? "clkbuf" : $family}]]
+    } else {
+        set candidates [dict get {
+            buf {buf_8 buf_12 buf_16}
+            clkbuf {clkbuf_4 clkbuf_8 clkbuf_16 buf_16}
+            sdlclkp {sdlclkp_4}
+        } [expr {[string match clkdlybuf* $family] ? "clkbuf" : $family}]]
+    }
+    set best $master
+    set best_gap [expr {abs($mean - $median)}]
+    foreach name $candidates {
+        set candidate [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+        if {$candidate eq "NULL" || "sky130_fd_sc_hd__$name" eq $master} continue
+        $inst swapMaster $candidate
+        sta::worst_slack_cmd max
+        set values [lmap sink [clock_sinks [clock_output $inst] [list $inst]] {lindex $sink 1}]
+        set gap [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $median)}]
+        if {$gap < $best_gap && [max_input_slew [clock_output $inst]] <= 0.4} {
+            set best sky130_fd_sc_hd__$name
+            set best_gap $gap
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    return [expr {$best ne $master}]
+}
+
+proc clock_balance {} {
+    set sinks [all_clock_sinks]
+    lassign [spread $sinks] earliest median latest
+    puts [format "clock balance: %d sinks from %.3f to %.3f ns, median %.3f" [llength $sinks] $earliest $latest $median]
+    set changes 0
+    for {set round 1} {$round <= 2} {incr round} {
+        foreach level {5 6 7} {
+            set drivers {}
+            foreach sink [all_clock_sinks] { dict set drivers [lindex $sink 0 $level] 1 }
+            foreach inst [dict keys $drivers] {
+                incr changes [resize_towards $inst $median [expr {$level == 7}]]
+            }
+        }
+    }
+    sta::worst_slack_cmd max
+    set sinks [all_clock_sinks]
+    lassign [spread $sinks] earliest median latest
+    puts [format "clock balance: %d resizes, sinks from %.3f to %.3f ns, median %.3f" $changes $earliest $latest $median]
+}
+
+clock_balance
+
 # nets that repair can touch
 # The resizer builds every net that it changes from global routes, which the
 # global router makes only for nets without wires. Each net of a cell on a
