@@ -75,8 +75,8 @@ The plan was reviewed before design work by readers who had no part in it and wo
    * - R13
      - A direct flop-to-flop hop in the header delay line tolerates 0.05 to 0.1 ns of late capture clock at ff.
      - minor
-     - Consecutive stages share a local clock branch, and hold buffers are budgeted.
-     - hold at ff with the count of hold buffers recorded in runs/
+     - Consecutive stages stand in neighbouring columns of the clock tree and share at most a quarter's inverter, so hold repair covers the skew between them, and hold buffers are budgeted.
+     - hold at ff with the count of hold buffers recorded in runs/ (527 at the tree stage of the fifth pass)
    * - R14
      - IR drop was judged at the typical corner.
      - minor

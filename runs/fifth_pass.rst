@@ -1,0 +1,135 @@
+Fifth pass: a clock tree of another shape
+=========================================
+
+The fourth pass ended ``SIGNOFF FAIL`` with the clock tree 1.7 ns too deep, setup missed on the ring's register read of ``ROOT``, slew misses left by the repair on the routed database, and four antenna nets. This pass changed the RTL and the floorplan once, replaced the clock tree, fitted the flow's wire figures to an extraction, and moved slew repair to the global routes.
+
+RTL and floorplan
+-----------------
+
+The setup miss of the fourth pass ran from ``u_ring_node/request_address[0]`` through the root's 64-entry read to ``u_config/answer_data[6]`` against the 13.333 ns crossing bound. ``10ae0a4`` captures the ring's held request into core registers in the cycle that its toggle leaves the synchronizer, and decodes the copy one cycle later, so that no core path starts at a ring register but the capture. A write still completes in the crossing within 4 ``ring_clk`` cycles, since its answer toggles by 53.3 ns after the post. Bench, coverage and mutants passed at that commit. ``1d05e9a`` added bench checks for every ``MATCHER`` bit and lane-B probes around every table write, which killed mutant 109. Mutants 90 and 102 survive. No test can tell either from the design at the ports: 90 loads lane B's capture register of the port table in the empty lane-B position of a write slot, which reaches no output, and 102 copies the held request on every cycle while the synchronized toggle is 1, when the ring side keeps it still.
+
+The floorplan stage derived its outline from the netlist it read. ``620fe72`` fixes the core at 2,773.34 by 1,849.60 um and the die at 2,793.58 by 1,871.36 um, the figures of the frozen netlist, and the floorplan check holds them. The case ``tests/cases/floorplan_wide_die.tcl`` widens the die by 6.42 um, and the check fails on it (``FAIL die 2800.00 x 1871.36 um, frozen at 2793.58 x 1871.36 um``).
+
+Clock tree
+----------
+
+The new tree is built by script on the channel's centre line, as the plan's clock section describes, and every sink sits below eight stages. Each attempt below ran the tree stage alone on a copy (the fourth pass's scan database up to attempt F, the clean build's from G on) and read the latest arrival at ss from placement estimates. Attempts A to E read clock wires at 1.7 times the kit's figure, the factor of the fourth pass's record; the fitted figure that came after gives 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Earliest (ns)
+     - Median (ns)
+     - Latest (ns)
+     - What limited it
+   * - A. ``clkbuf_16`` H-tree, gates drive their leaves
+     - 3.43
+     - 4.49
+     - 5.85
+     - each ``clkbuf_16`` stage takes 0.42 to 0.78 ns at ss, and the rewrite gate drove 0.47 pF in 1.88 ns
+   * - B. ``clkinv_16`` H-tree, ``buf_16`` beside each gate
+     - 2.85
+     - 3.54
+     - 4.13
+     - region buffers on 0.36 pF, and free branches one stage shallower than gated ones
+   * - C. B with heavy branch buffers cloned at the centre of their part
+     - 3.01
+     - 3.79
+     - 4.90
+     - the gate drove clones spread over its band (0.29 pF, 1.3 ns)
+   * - D. C with a gate's clones beside the gate
+     - 3.01
+     - 3.56
+     - 4.13
+     - free branches still a stage shallower, balanced by slow heads
+   * - E. D with a sized head on every free and strip branch
+     - 3.18
+     - 3.51
+     - 3.95
+     - as estimated at 1.7 times
+   * - F. E with the fitted wire figures
+     - 2.84
+     - 3.12
+     - 3.52
+     - rewrite registers (342 flops each over 290 by 420 um) and root entries
+   * - G. F with leaves sized towards the median
+     - 2.81
+     - 3.12
+     - 3.58
+     - no gain, dropped
+   * - H. F with leaves within 150 um, on the clean build (``d9209f0``)
+     - 2.76
+     - 3.13
+     - 3.54
+     - rewrite registers
+
+At the tree stage of the clean build the tree read setup +0.744 ns and, after repair with 527 hold buffers (559 for the previous tree), hold +0.079 ns at ff, with the largest gate clock skew between consecutive header stages at 0.071 ns.
+
+Wire figures
+------------
+
+The routed copy of the fourth pass's tree trial was extracted at both corners, and its 54,963 nets were compared with the placement and global-route estimates of the same database. Signal resistance was 1.9 to 2.2 times low, because 68% of signal wire lies on met1 and met2, and met2 and met4 capacitance lacked coupling. ``5da4ee7`` sets each layer's figures and the Steiner figures to the fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets (ss)
+     - Extracted over placement estimate, before
+     - After
+     - Extracted over global-route estimate, after
+   * - signal, 100 to 200 um
+     - 1.10
+     - 1.04
+     - 1.00
+   * - signal, 200 to 400 um
+     - 1.18
+     - 1.08
+     - 1.04
+   * - signal, 400 to 800 um
+     - 1.71
+     - 1.49
+     - 1.05
+   * - clock tree, 200 to 400 um
+     - 1.35
+     - 1.12
+     - 1.01
+
+Nets of 400 to 800 um are detoured around the macros, and only the global routes show it. The extraction had 788 nets over 0.15 pF, of which the calibrated placement estimate saw 61 and the global-route estimate 711. ``2a6cc72`` and ``2254644`` repair slew and load on the global routes with margins of 20%. Run with global-route parasitics, repair called the global router for each repeater (``updateDirtyRoutes`` under ``ensureWireParasitic`` in a backtrace) and reported no progress in 15 minutes. The global routes' estimate is now written to SPEF and read over placement estimates, and on the routed copy's global routes repair took 37 seconds for 3,602 slew and 93 capacitance misses at the margin.
+
+Global-route congestion
+-----------------------
+
+The global route of the clean build ends with 287 congested gcells before its repair and 273 after it (493 for the previous tree on the fourth pass's copy). The overflow sits in one or two gcell columns inside the header stage boxes 6 to 9, mostly in lane A's band, where the root's cells (x 919 to 1,760 um) spread over the boxes. The scan flops there obstruct 3 of the 8 met1 tracks in each row, which leaves nets crossing a box little more than met3, and 881 to 1,025 nets cross each congested box column against about 640 elsewhere. Of the root's wiring, 41% is its write and readback side (the index and data trees from the config block and the write decode), 15% the entry outputs and 18% each lane's read. Both lanes read the root from level 1 in the west, so a copy of the root for each lane gains no locality and doubles the write trees. It was not made.
+
+Placement variants were judged on a copy of the fourth pass's tree trial with four threads. Global routes straight after global placement ranked them wrongly, since repair then grows the root by up to 41%, so the table gives the check after repair where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Stage judged
+     - Congested gcells
+     - Overflow
+   * - as committed
+     - after repair
+     - 339
+     - 497
+   * - placement density 0.25 for the rest of the logic, against 0.3
+     - after repair
+     - 292
+     - 379
+   * - root held in the widest gap between boxes, boxes moved apart
+     - after repair
+     - 592
+     - 679
+   * - the same, built through the clock tree
+     - global route after the tree
+     - 1,273
+     - 2,192
+   * - hard blockages over the boxes in the second placement
+     - global route after global placement
+     - 208
+     - 255, but ``check_placement`` failed on taps and flops inside the blockages
+
+None reaches zero, and none was taken into the flow. The global route's remainder stays open. The next attempts are a keep-out that ends before legalization, the root spread over three or four gaps at full channel height, and box flops packed so that met1 tracks stay open through the boxes.
