@@ -133,3 +133,47 @@ Placement variants were judged on a copy of the fourth pass's tree trial with fo
      - 255, but ``check_placement`` failed on taps and flops inside the blockages
 
 None reaches zero, and none was taken into the flow. The global route's remainder stays open. The next attempts are a keep-out that ends before legalization, the root spread over three or four gaps at full channel height, and box flops packed so that met1 tracks stay open through the boxes.
+
+The clean build
+---------------
+
+``make signoff`` ran in a checkout cloned at ``10ae0a4``, with ``build/`` linked to an empty folder under ``/var/cache``. Synthesis to the scan stage ran at the first start. That run was stopped during its tree stage, and the checkout was brought to ``2a6cc72`` (tree of ``d9209f0``, wire figures of ``5da4ee7``), then to ``2254644`` for the global route's repair, and ``make`` rebuilt from the stage whose inputs had changed. ``3978b44`` (antenna stage) and ``4288621`` (eco stage) came in before those stages began. Every stage therefore ran from scripts equal in content to ``4288621``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to scan
+     - 38 minutes
+     - 45.0% at the frozen outline, 17 chains
+   * - clock tree
+     - 4 minutes
+     - latest 3.544 ns, median 3.127 ns, earliest 2.764 ns (estimated at ss); setup +0.744 ns, hold +0.079 ns after repair with 527 hold buffers
+   * - global route and its repair
+     - 14 minutes
+     - 287 congested gcells before repair, 273 after; 3,601 slew and 75 capacitance misses at 20% margin, 3,039 cells resized, 672 buffers, 32 hold buffers; setup +0.155 ns, hold +0.027 ns
+   * - detailed route
+     - 36 minutes
+     - 0 markers; setup +0.461 ns, hold +0.011 ns, extracted; 2,217 antenna nets
+   * - antenna stage
+     - over three hours, not ended
+     - 101 reset nets unrouted ahead of its global route and rebuilt without a stop on a pin without an access point; its first detailed route kept 2 to 11 markers from its 5th pass to its 64th; 2,477 antenna nets at the first round, 240 after it, 34 after the second; the third round's detailed route stood at 11 markers in its 49th pass, each late pass taking about 7 minutes, when this landing was made
+
+``scripts/clock_report.tcl`` on the detailed route with its extraction:
+
+::
+
+    latest arrival 3.345 ns at u_level2/a_capture1[2]$_DFFE_PP_/CLK
+    earliest arrival 2.387 ns at u_rewrite_a/insert_q[8]$_DFF_P_/CLK
+    FIGURE clock_insertion_max_ns 3.345
+    FIGURE clock_skew_all_sinks_ns 0.958
+    FAIL skew 0.958 ns is over 0.6 ns
+
+Every sink sat below eight stages. Half the sinks arrived by 2.950 ns, and 98% between 2.64 and 3.25 ns. The earliest were three free regions at the east end with 16 to 34 registers (2.44 to 2.53 ns), whose heads had been sized to ``clkbuf_2`` and ``clkbuf_4`` and could not be slowed further by size, and the latest a strip branch and the free branches of columns 3, 6 and 7, where the root's registers sit. ``4288621`` adds a clock balance to the eco stage, which resizes heads, branch buffers and leaves towards the median arrival, with delay buffers as a choice for early heads. Run on the detailed route's database and extraction, it made 210 resizes in 8 minutes and took the sinks to 2.721 to 3.294 ns (0.573 ns).
+
+Not run
+-------
+
+The clean build's eco stage, fill, GDS, views, ``signoff run --record`` and own checks had not run at this landing, so no figure of this pass comes from a whole sign-off, and the README's table stays the fourth pass's. The clock balance has been judged only by the timer on the detailed route's extraction. The global route's repair has not been compared with the fourth pass at sign-off. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the build keeps.

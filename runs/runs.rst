@@ -246,3 +246,23 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers
      -
      - Fourth pass: make signoff from a clean checkout
+   * - fifth pass, clock tree attempts A to H (copies, tree stage only)
+     - ``d9209f0`` (H)
+     - tree stage; H: latest 3.544 ns, median 3.127 ns, earliest 2.764 ns, estimated at ss with the fitted wire figures
+     - +0.744
+     -
+     - +0.079 (ff), 527 hold buffers
+     -
+     -
+     -
+     - Fifth pass: a clock tree of another shape
+   * - fifth pass, clean build to the antenna stage
+     - ``4288621`` (content of every stage run)
+     - detailed route, extracted: clock insertion 3.345 ns, skew 0.958 ns; antenna stage 2,217 nets, 240 after the first round and 34 after the second, third round still routing
+     - +0.461
+     - 0.000
+     - +0.011 (ff)
+     - 273 gcells
+     - 0 router markers
+     - 0.760
+     - Fifth pass: a clock tree of another shape

@@ -35,19 +35,31 @@ Figures come from the whole sign-off of the fourth pass: `make signoff` in a cle
 | mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | met |
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | met |
 
+## The fifth pass, in progress
+
+The fifth pass replaced the clock tree, fitted the flow's wire figures to an extraction, moved slew repair to the global routes, and changed the RTL once for the setup miss above. Its `make signoff` from a clean checkout (cloned at `10ae0a4`, `build/` empty, every stage built from scripts equal in content to `4288621`) was in the third diode round of its antenna stage when this landing was made, and its eco stage, fill, GDS, views and sign-off steps had not run. Its figures so far, from the clean build's own reports:
+
+| Figure | Limit | Fifth pass, clean build | Stage |
+|---|---|---|---|
+| clock insertion delay at ss | 3.5 ns | 3.345 ns | detailed route, extracted (`scripts/clock_report.tcl`) |
+| clock skew at ss | 0.6 ns | 0.958 ns, 0.573 ns after the eco's clock balance on the same extraction (not yet built) | detailed route, extracted |
+| setup at ss / hold at ff | 0 | +0.461 ns / +0.011 ns (est.) | detailed route, extracted |
+| hold buffers | | 527 after the tree, 32 more at global route | clock tree, global route |
+| global route congestion | none | 273 gcells after ten rounds and repair (408 in the fourth pass) | global route |
+| router markers | none | 0 | detailed route |
+| antenna nets | none | 2,217 before the diodes, 240 after the first round, 34 after the second; the third round was still routing at this landing | antenna stage |
+
+The new tree is an H-tree of `clkinv_16` stages on the channel's centre line down to an inverter for each side of the 16 columns, then a head (the clock gate, or a sized `clkbuf`), `buf_16` branch buffers and one row of leaves, so that every flop and macro clock pin sits below the same eight stages (the plan's clock section gives the stage budget). It took the latest arrival from 5.18 ns to 3.35 ns. Its spread comes from the heads of a few small free regions at the east end, which no `clkbuf` size slows enough, and from the free branches in the root's part of the channel. The eco stage now resizes heads, branch buffers and leaves towards the median arrival with the extraction, and may give an early head a delay buffer. On the detailed route's extraction that took the sinks to 2.721 to 3.294 ns, but it has not yet run in the build.
+
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size and its freeze, the constraints of both modes, synthesis, floorplan, power grid, placement, scan stitching of 17 chains, a designed clock tree, global and detailed routing with no router marker, antenna diodes and repair on the routed database, fill, GDS, the hand-off views, a whole `make signoff` from a clean checkout, and the CI checks below. Of the sign-off checks, lock, design, size, structure, bench, equivalence, coverage, crossings, grid, macros, placement, mutants, parasitics, corners, gatesim, power, routing, IR, RTL match, exceptions, constrained, sdc, LVS, DRC and goals pass, and every item of the clocks check passes. Nothing is signed off: the run ended `SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks; open: antenna, slack, electrical`, where clocks failed only on the pending row for the `ring_clk` slew, which this landing removes.
+Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size, the constraints of both modes, synthesis, a floorplan fixed at the frozen outline, power grid, placement, scan stitching of 17 chains, a designed clock tree with every sink at one depth, global and detailed routing with no router marker, antenna diodes and repair on the routed database, fill, GDS, the hand-off views with plain SDC for each mode, integration notes, and the CI checks below. Nothing is signed off. The last whole sign-off, of the fourth pass, ended `SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks; open: antenna, slack, electrical`, and its figures stand in the table above.
 
-Open, each with its figure and cause in `signoff/pending`: setup at ss (three endpoints of the ring's register read of `ROOT`), slew and capacitance, 4 antenna nets, and clock insertion delay and skew. Also open, outside the sign-off checks: the global route ends with 408 congested gcells in the root's register file (after ten rounds; the detailed router clears them, with no marker), where the plan asks for none.
-
-The repair on the routed database is the cause of the setup, slew and capacitance misses. Once repair_design had changed a net, the timer read that net without parasitics, so repair left `clkbuf_1` repeaters beside their drivers on 0.2 pF wires (3.81 ns of slew behind `u_root/wire13056`) and found no setup miss. From `70e412c` the eco stage estimates every net from placement and reads the antenna stage's extraction over it. Run on a copy of this build from the same antenna database, with `signoff run --only slack,electrical,antenna,routing,clocks`, it read setup +0.108 ns and hold +0.017 ns, 970 pins over slew at ss (326 of them clock pins), 3 macro output pins a little over capacitance and 2 antenna nets; those figures are not in the table, since no single commit rebuilds them. The eco stage of `c721beb` also takes the wires off the reset nets before its global route: every stop of the detailed router on a pin without an access point had been on a reset pin, and a run that restarted after such a stop kept 11,536 markers to its last pass.
-
-The clock tree is about 1.7 ns too deep. Its upper nets carried up to 0.57 pF, so stages took 0.5 to 0.8 ns at ss, and two stages at the channel only passed the clock on. `669a5a4` splits each tree net over 0.15 pF (estimated, times the 1.7 that extraction shows) among clones of its driver and drops the two stages. Routed on a copy of this build, it read 4.61 ns of insertion with the detailed-route extraction, against 5.21 ns for the tree of this run at the same stage, but 1.08 ns of spread against 0.87 ns, since the split comes after the tree builder's balancing; setup there was +0.29 ns against -0.24 ns. A balancing step after the split and a shallower gated branch, which the register branch waits for with two balancing stages, are the next changes.
+Open, each with its figure and cause in `signoff/pending`: setup at ss, slew and capacitance, antenna nets, and clock insertion delay and skew, all as measured by the fourth pass's whole sign-off, with the fifth pass's figures beside them. The fifth pass's antenna stage, eco stage, fill, views and whole sign-off are the next step. The antenna stage's detailed routes need a cap on their passes, since the eco stage reroutes the nets of any marker they leave. Also open, outside the sign-off checks: the global route ends with 273 congested gcells in the header boxes that the root's cells overlap, where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). Two mutants survive the bench (90 and 102), and neither can be told apart from the design at the ports; the run record gives the reasoning.
 
 ## RTL freeze
 
-The RTL was frozen at `6f67230`. Its netlist has 39,768 cells and 10 macros, with 392,772 um2 of cells by their Liberty areas (400,066 um2 by their LEF outlines, which the floorplan uses) and 1,907,126 um2 of macros. The plan's 45% rule and 3:2 outline then give a core of 2,773.34 by 1,849.60 um inside a die of 2,793.58 by 1,871.36 um. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. One has landed: `10ae0a4` captures the ring's held request into core registers one cycle after its toggle leaves the synchronizer, for the setup miss of the fourth pass's slack report on the ring's register read of `ROOT`. Its netlist has 50 more flops, and the floorplan keeps the frozen outline (`620fe72`).
+The RTL was frozen at `6f67230`. Its netlist has 39,768 cells and 10 macros, with 392,772 um2 of cells by their Liberty areas (400,066 um2 by their LEF outlines, which the floorplan uses) and 1,907,126 um2 of macros. The plan's 45% rule and 3:2 outline then give a core of 2,773.34 by 1,849.60 um inside a die of 2,793.58 by 1,871.36 um, which the floorplan stage sets as fixed figures (`620fe72`). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. One has landed: `10ae0a4` captures the ring's held request into core registers one cycle after its toggle leaves the synchronizer, for the setup miss of the fourth pass's slack report on the ring's register read of `ROOT`. Its netlist has 50 more flops.
 
 ## Building and testing
 
@@ -55,9 +67,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets and the kit view), `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, and the four-state reset check. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make check-clock`.
+It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, and the four-state reset check. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make check-clock`.
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. From a clean checkout on 15 cores, the fourth pass reached the end of the antenna stage in about three hours and twenty minutes, counting two restarts of that stage; the eco stage took 57 minutes, fill, extraction and GDS about 6, and the sign-off steps side by side 47, with DRC last.
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. From a clean checkout on 15 cores, the fifth pass took 38 minutes from synthesis to the scan stage, 4 to the tree, 14 for global route with its repair, 36 for detailed route, and over three hours in the antenna stage without ending it: each of its detailed routes runs to the 64th pass on 2 to 40 markers, and the late passes of the third round took about 7 minutes each. In the fourth pass the eco stage took 57 minutes, fill, extraction and GDS about 6, and the sign-off steps side by side 47, with DRC last.
 
 ## Layout of the repository
 
@@ -66,7 +78,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | reference model, bench, SRAM simulation model, scan and four-state benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | kit view script, synthesis settings and the OpenROAD stages |
+| `flow/` | kit view script, synthesis settings, the OpenROAD stages and the hand-off views |
 | `floorplan/` | pin orders |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
