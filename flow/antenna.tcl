@@ -9,6 +9,26 @@ set_propagated_clock [all_clocks]
 source flow/routing.tcl
 set block [ord::get_db_block]
 
+# In the fifth pass every detailed route of this stage ran to its 64th pass
+# on 2 to 40 markers, and the late passes of the third round took about 7
+# minutes each. The eco stage reroutes the nets of every marker left here,
+# so the routes of this stage stop after 20 passes.
+proc route_until_clean {report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} { return }
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name term_name]} { error $message }
+        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+        if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
+        odb::dbWire_destroy [$net getWire]
+        puts "antenna stage: $inst_name/$term_name has no access point, [$net getName] loses its wires"
+    }
+    error "the detailed router stopped six times on pins without access points"
+}
+
 # antennas
 # The diodes go in ahead of the repair on the routed database, so that the
 # repair sees their load and the nets that they rerouted. In the third pass
