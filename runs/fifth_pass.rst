@@ -176,4 +176,4 @@ Every sink sat below eight stages. Half the sinks arrived by 2.950 ns, and 98% b
 Not run
 -------
 
-The clean build's eco stage, fill, GDS, views, ``signoff run --record`` and own checks had not run at this landing, so no figure of this pass comes from a whole sign-off, and the README's table stays the fourth pass's. The clock balance has been judged only by the timer on the detailed route's extraction. The global route's repair has not been compared with the fourth pass at sign-off. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the build keeps.
+The clean build's eco stage, fill, GDS, views, ``signoff run --record`` and own checks had not run at this landing, so no figure of this pass comes from a whole sign-off, and the README's table stays the fourth pass's. The clock balance has been judged only by the timer on the detailed route's extraction. The global route's repair has not been compared with the fourth pass at sign-off. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. ``bcbc3f7`` stops the antenna stage's detailed routes after 20 passes and has not run. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the build keeps.

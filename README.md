@@ -55,7 +55,7 @@ The new tree is an H-tree of `clkinv_16` stages on the channel's centre line dow
 
 Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size, the constraints of both modes, synthesis, a floorplan fixed at the frozen outline, power grid, placement, scan stitching of 17 chains, a designed clock tree with every sink at one depth, global and detailed routing with no router marker, antenna diodes and repair on the routed database, fill, GDS, the hand-off views with plain SDC for each mode, integration notes, and the CI checks below. Nothing is signed off. The last whole sign-off, of the fourth pass, ended `SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks; open: antenna, slack, electrical`, and its figures stand in the table above.
 
-Open, each with its figure and cause in `signoff/pending`: setup at ss, slew and capacitance, antenna nets, and clock insertion delay and skew, all as measured by the fourth pass's whole sign-off, with the fifth pass's figures beside them. The fifth pass's antenna stage, eco stage, fill, views and whole sign-off are the next step. The antenna stage's detailed routes need a cap on their passes, since the eco stage reroutes the nets of any marker they leave. Also open, outside the sign-off checks: the global route ends with 273 congested gcells in the header boxes that the root's cells overlap, where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). Two mutants survive the bench (90 and 102), and neither can be told apart from the design at the ports; the run record gives the reasoning.
+Open, each with its figure and cause in `signoff/pending`: setup at ss, slew and capacitance, antenna nets, and clock insertion delay and skew, all as measured by the fourth pass's whole sign-off, with the fifth pass's figures beside them. The fifth pass's antenna stage, eco stage, fill, views and whole sign-off are the next step. `bcbc3f7` stops the antenna stage's detailed routes after 20 passes, since the eco stage reroutes the nets of any marker they leave; it has not run yet. Also open, outside the sign-off checks: the global route ends with 273 congested gcells in the header boxes that the root's cells overlap, where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). Two mutants survive the bench (90 and 102), and neither can be told apart from the design at the ports; the run record gives the reasoning.
 
 ## RTL freeze
 
