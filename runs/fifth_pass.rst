@@ -159,7 +159,7 @@ The clean build
      - 0 markers; setup +0.461 ns, hold +0.011 ns, extracted; 2,217 antenna nets
    * - antenna stage
      - over three hours, not ended
-     - 101 reset nets unrouted ahead of its global route and rebuilt without a stop on a pin without an access point; its first detailed route kept 2 to 11 markers from its 5th pass to its 64th; 2,477 antenna nets at the first round, 240 after it, 34 after the second; the third round's detailed route stood at 11 markers in its 49th pass, each late pass taking about 7 minutes, when this landing was made
+     - 101 reset nets unrouted ahead of its global route and rebuilt without a stop on a pin without an access point; its first detailed route kept 2 to 11 markers from its 5th pass to its 64th; 2,477 antenna nets at the first round, 240 after it, 34 after the second; the third round's detailed route stood at 11 markers in its 49th pass, each late pass taking about 7 minutes, when the run was stopped for this landing
 
 ``scripts/clock_report.tcl`` on the detailed route with its extraction:
 

@@ -37,7 +37,7 @@ Figures come from the whole sign-off of the fourth pass: `make signoff` in a cle
 
 ## The fifth pass, in progress
 
-The fifth pass replaced the clock tree, fitted the flow's wire figures to an extraction, moved slew repair to the global routes, and changed the RTL once for the setup miss above. Its `make signoff` from a clean checkout (cloned at `10ae0a4`, `build/` empty, every stage built from scripts equal in content to `4288621`) was in the third diode round of its antenna stage when this landing was made, and its eco stage, fill, GDS, views and sign-off steps had not run. Its figures so far, from the clean build's own reports:
+The fifth pass replaced the clock tree, fitted the flow's wire figures to an extraction, moved slew repair to the global routes, and changed the RTL once for the setup miss above. Its `make signoff` from a clean checkout (cloned at `10ae0a4`, `build/` empty, every stage built from scripts equal in content to `4288621`) was stopped for this landing in the third diode round of its antenna stage, and its eco stage, fill, GDS, views and sign-off steps had not run. Its figures so far, from the clean build's own reports:
 
 | Figure | Limit | Fifth pass, clean build | Stage |
 |---|---|---|---|
