@@ -246,28 +246,14 @@ foreach line [split $report \n] {
 }
 puts "eco: $markers markers left by the antenna stage, [dict size $unrouted] nets unrouted in all"
 
-# reset nets
-# Each stop on a pin without an access point (DRT-1231) in the antenna and
-# eco stages was on the RESET_B pin of an sdfrbp flop whose net kept its
-# wires: four in the antenna stage, one here. In the fourth pass the eco's
-# detailed route stopped so in its third pass, and the run started again
-# after that stop kept 11,536 markers from its ninth pass to its 64th. The
-# reset nets (97 nets, 2,228 pins) lose their wires here, ahead of the global
-# route, so that the router builds them new.
-set reset_nets 0
-foreach inst [$block getInsts] {
-    foreach name {RESET_B SET_B} {
-        set iterm [$inst findITerm $name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        dict set unrouted [$net getName] 1
-        incr reset_nets
-    }
-}
-puts "eco: $reset_nets reset nets unrouted, [dict size $unrouted] nets unrouted in all"
-global_route -congestion_iterations 2 -allow_congestion
+# The fifth pass's antenna stage took the wires off every reset net after a
+# global route of two rounds. Three of them, whose repair buffers sit in the
+# south strip under level 2's bank 1, came back straight across the macro and
+# kept 128 shorts with it for 20 passes. In the route stage, whose global
+# route ran ten rounds, the same nets ran east through the gap beside it. The
+# reset nets keep their wires here, a pin without an access point costs its
+# net its wires as above, and the global route takes ten rounds.
+global_route -congestion_iterations 10 -allow_congestion
 # parasitics for repair
 # Repair changes nets, and with no estimate to fall back on it read each
 # changed net without wires (EST-0027, wire load models, of which the kit has
