@@ -40,6 +40,37 @@ foreach corner {ss ff} { read_spef -corner $corner $out/antenna_$corner.spef }
 report_corners "func before the eco, extracted" $out/eco_before.rpt
 puts [exec head -5 $out/eco_before.rpt]
 
+# nets whose extraction does not join their pins
+# In the fifth pass the antenna stage's detailed routes changed the wires of
+# the trunk and the root's two nets, which carry the wide rule, and their
+# extraction no longer joined the driver to the loads: the timer read pin
+# loads alone (0.08 pF on the trunk, 0.28 pF with the detailed route's
+# extraction), and every sink arrived about 0.5 ns early. Such nets lose
+# their wires here and are routed again.
+proc partly_extracted_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set nets {}
+    set section 0
+    foreach line [split $report \n] {
+        if {[string match "Found * partially unannotated drivers." $line]} { set section 1; continue }
+        if {[string match "Found *" $line]} { set section 0; continue }
+        if {!$section || ![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "partly extracted driver $name is not a pin" }
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    return [dict keys $nets]
+}
+set partly_extracted [partly_extracted_nets]
+foreach name $partly_extracted {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $partly_extracted] nets extracted without joining their pins, unrouted: $partly_extracted"
+
 # repair on the routed database
 # Every cell is noted first, so that legalization moves only new and resized
 # cells, and the wires of every net whose pins moved or changed are rerouted.
@@ -78,6 +109,8 @@ proc clock_sinks {net chain} {
             lappend sinks {*}[clock_sinks [clock_output $inst] [concat $chain [list $inst]]]
             continue
         }
+        # antenna diodes on tree nets are no sinks
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
         set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
         if {$pin eq ""} continue
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -161,7 +194,9 @@ proc clock_balance {} {
     for {set round 1} {$round <= 2} {incr round} {
         foreach level {5 6 7} {
             set drivers {}
-            foreach sink [all_clock_sinks] { dict set drivers [lindex $sink 0 $level] 1 }
+            foreach sink [all_clock_sinks] {
+                if {[llength [lindex $sink 0]] > $level} { dict set drivers [lindex $sink 0 $level] 1 }
+            }
             foreach inst [dict keys $drivers] {
                 incr changes [resize_towards $inst $median [expr {$level == 7}]]
             }
@@ -321,3 +356,5 @@ write_db $out/eco.odb
 extract_corners $out/eco
 report_corners "func after the eco, extracted" $out/eco.rpt
 puts [exec head -5 $out/eco.rpt]
+set partly_extracted [partly_extracted_nets]
+puts "eco: [llength $partly_extracted] nets extracted without joining their pins after the eco: $partly_extracted"
