@@ -27,7 +27,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common.sdc
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
-.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -205,6 +205,14 @@ check-clock-case:
 	if CLOCK_ODB=$(FLOW)/clock_late_sink.odb $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_case_report.log 2>&1; then \
 	    echo "clock report passed a late macro clock pin"; exit 1; fi
 	grep "FAIL" $(LOGS)/clock_case_report.log
+
+# The clock report must fail on an extraction whose trunk does not join its
+# driver to its loads.
+check-clock-split-case:
+	python3 tests/cases/clock_split_trunk.py $(FLOW)/final_ss.spef $(FLOW)/clock_split_trunk.spef
+	if CLOCK_ODB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/clock_split_trunk.spef $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_split_case.log 2>&1; then \
+	    echo "clock report passed a trunk without resistors"; exit 1; fi
+	grep "FAIL .* extracted without joining" $(LOGS)/clock_split_case.log
 
 # The floorplan check must fail on a die off the frozen outline.
 check-floorplan-case:

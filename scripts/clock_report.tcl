@@ -17,6 +17,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$spef ne ""} { read_spef -corner ss $spef }
 
+# A net whose extraction does not join its driver to its loads is timed with
+# its pin loads alone, so the arrivals behind it read early.
+set split_drivers {}
+if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set section 0
+    foreach line [split $annotation \n] {
+        if {[string match "Found * partially unannotated drivers." $line]} { set section 1; continue }
+        if {[string match "Found *" $line]} { set section 0; continue }
+        if {$section && [regexp {^ (\S+)$} $line -> name]} { lappend split_drivers $name }
+    }
+    if {![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+        puts "FAIL the parasitic annotation report has no count of partially unannotated drivers"
+        exit 1
+    }
+}
+
 # arrivals exist only once the timer has run. Without this update most pins
 # report none.
 sta::worst_slack_cmd max
@@ -87,6 +106,10 @@ puts [format "FIGURE clock_insertion_max_ns %.3f" $latest]
 puts [format "FIGURE clock_skew_all_sinks_ns %.3f" $skew]
 
 set failed 0
+if {[llength $split_drivers]} {
+    puts "FAIL [llength $split_drivers] nets extracted without joining driver and loads: [lrange $split_drivers 0 9]"
+    set failed 1
+}
 if {$missing} {
     puts "FAIL $missing clock sinks have no arrival"
     set failed 1
