@@ -157,9 +157,21 @@ The clean build
    * - detailed route
      - 36 minutes
      - 0 markers; setup +0.461 ns, hold +0.011 ns, extracted; 2,217 antenna nets
-   * - antenna stage
+   * - antenna stage, stopped run
      - over three hours, not ended
-     - 101 reset nets unrouted ahead of its global route and rebuilt without a stop on a pin without an access point; its first detailed route kept 2 to 11 markers from its 5th pass to its 64th; 2,477 antenna nets at the first round, 240 after it, 34 after the second; the third round's detailed route stood at 11 markers in its 49th pass, each late pass taking about 7 minutes, when the run was stopped for this landing
+     - 101 reset nets unrouted ahead of its global route and rebuilt without a stop on a pin without an access point; its first detailed route kept 2 to 11 markers from its 5th pass to its 64th; 2,477 antenna nets at the first round, 240 after it, 34 after the second; the third round's detailed route stood at 11 markers in its 49th pass, each late pass taking about 7 minutes, when the run was stopped for the previous landing
+   * - antenna stage at ``bcbc3f7``, next session, on the same detailed route
+     - 70 minutes
+     - four detailed routes of 20 passes each; 2,217 antenna nets, 208 after the first round (3,043 diodes), 31 after the second (331), 6 after the third (44); setup +0.635 ns, hold +0.068 ns, extracted; 60, 161, 262 and 371 markers at the ends of the four routes, all on three nets and the supply beside them (below)
+
+The antenna stage at ``bcbc3f7``
+--------------------------------
+
+Its routes stop after 20 passes, and each ended on markers that grew from route to route, all shorts and spacing on three nets across level 2's bank 1 in the south row: two reset nets whose repair buffers (``wire11800``, ``wire13417``) sit in the south strip under that macro and drive sinks in the channel, and ``u_level2/u_bank1/net7920``, from a buffer in the channel to one in the strip. The stage takes the wires off every reset net and routes all nets globally in two rounds before its first detailed route. In the route stage, whose global route ran ten rounds, the guide of ``net11800`` ran 250 um east along the strip to the gap beside the macro and up it; after the antenna stage the same net crossed the macro on met2 and met3. ``be761c2`` keeps the reset nets' wires in the eco stage and gives its global route ten rounds; the eco stage takes the wires off every net with a marker.
+
+The antenna stage also changed the wires of the trunk and of the root's two nets, which carry the wide rule, although none of them had a marker or lost its wires there. Their extraction then no longer joined driver to loads: ``report_parasitic_annotation`` found 3 partially unannotated drivers (``input1/X``, ``clk_root_1/Y``, ``clk_root_2/Y``), and the timer read the trunk's load as its pins alone, 0.08 pF against 0.28 pF on the detailed route's extraction. ``scripts/clock_report.tcl`` on the antenna database read 1.872 to 2.672 ns, every sink about 0.5 ns early. ``d7e26c0`` takes the wires off every net that its extraction leaves unjoined at the start of the eco stage, so that they are routed again, and reports them again after the eco's extraction. ``9c617d3`` makes the clock report fail on any such net, and ``make check-clock-split-case``, which drops the trunk's resistors from an extraction, shows it failing (on the detailed route's extraction: ``FAIL 1 nets extracted without joining driver and loads: input1/X``). The cause inside the router was not found.
+
+The eco stage's first start at ``be761c2`` stopped in its clock balance on an antenna diode on a tree net, which the walk down the tree took for a sink with a chain of fewer stages; ``d7e26c0`` counts no diode as a sink.
 
 ``scripts/clock_report.tcl`` on the detailed route with its extraction:
 
