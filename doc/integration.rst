@@ -170,7 +170,7 @@ The tables are not reset and hold unknown words after power-up. After both reset
 Test
 ----
 
-Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the fourth pass chains 0 to 15 held 780 or 781 flops and chain 16 held 178. The core registers that capture the ring's request were added later, so the release run's scan report gives the final lengths.
+Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the fifth pass (the scan report of the build that the sign-off run of the README read) chains 0 to 15 hold 783 or 784 flops and chain 16 holds 178.
 
 .. list-table::
    :header-rows: 1

@@ -136,20 +136,23 @@ proc spread {sinks} {
     set values [lsort -real [lmap sink $sinks {lindex $sink 1}]]
     return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
 }
-proc max_input_slew {net} {
-    set worst 0.0
+# The clock slew limit of 150 ps at tt read 0.24 to 0.34 ns at ss on the
+# leaves that broke it in the fifth pass (1.6 times), so a register or macro
+# clock pin may take 0.21 ns at ss here, and a tree cell's input 0.4 ns.
+proc clock_slew_ok {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
         if {$pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set limit [expr {[tree_driver [$iterm getInst]] ? 0.4 : 0.21}]
+        if {[get_property $pin slew_max] > $limit} { return 0 }
     }
-    return $worst
+    return 1
 }
 # Heads, branch buffers and leaves whose sinks arrive over 0.1 ns from the
 # median at ss step in drive towards it, one step at a time in two rounds.
 # Leaves only grow, since they set the slew at the flops, and a step that
-# takes the slew at a driver's loads over 0.4 ns is not taken.
+# breaks the slew rule below at a driver's loads is not taken.
 proc resize_towards {inst median grow_only} {
     set master [[$inst getMaster] getName]
     if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|sdlclkp|clkdlybuf4s\d+)_(\d+)$} $master -> family size]} { return 0 }
@@ -179,7 +182,7 @@ proc resize_towards {inst median grow_only} {
         sta::worst_slack_cmd max
         set values [lmap sink [clock_sinks [clock_output $inst] [list $inst]] {lindex $sink 1}]
         set gap [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $median)}]
-        if {$gap < $best_gap && [max_input_slew [clock_output $inst]] <= 0.4} {
+        if {$gap < $best_gap && [clock_slew_ok [clock_output $inst]]} {
             set best sky130_fd_sc_hd__$name
             set best_gap $gap
         }
@@ -211,6 +214,34 @@ proc clock_balance {} {
 }
 
 clock_balance
+
+# In the fifth pass 16 leaves of 17 to 24 flops broke the clock slew limit
+# at tt (318 pins, up to 211 ps) after the balance, which leaves them their
+# size when they are not late. Each tree driver whose sinks break the rule
+# above steps up in drive until they keep it.
+proc clock_slew_repair {} {
+    set steps {
+        clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
+        buf_1 buf_2 buf_2 buf_4 buf_4 buf_8 buf_8 buf_12 buf_12 buf_16
+        sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4
+    }
+    set resized 0
+    set drivers {}
+    foreach sink [all_clock_sinks] { dict set drivers [lindex $sink 0 end] 1 }
+    foreach inst [dict keys $drivers] {
+        while {![clock_slew_ok [clock_output $inst]]} {
+            set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+            if {![dict exists $steps $master]} break
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[dict get $steps $master]]
+            sta::worst_slack_cmd max
+            incr resized
+        }
+    }
+    set sinks [all_clock_sinks]
+    lassign [spread $sinks] earliest median latest
+    puts [format "clock slew: %d steps up, sinks from %.3f to %.3f ns, median %.3f" $resized $earliest $latest $median]
+}
+clock_slew_repair
 
 # nets that repair can touch
 # The resizer builds every net that it changes from global routes, which the
@@ -330,47 +361,74 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_thread_count 14
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-        lappend changed $inst
+# Cells that are new or whose master changed since BEFORE are legalized
+# while the rest stay locked, every net on their pins is routed again, and
+# the incremental global route that the caller opened is closed.
+proc legalize_and_route {before report label} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
     }
-}
-# A site of padding keeps the new cells off the pins of the cells beside them.
-set padded {}
-foreach inst $changed { lappend padded {*}[get_cells -quiet [$inst getName]] }
-set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-puts "eco: [llength $padded] of [llength $changed] new or resized cells padded"
-
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    # A site of padding keeps the new cells off the pins of the cells beside them.
+    set padded {}
+    foreach inst $changed { lappend padded {*}[get_cells -quiet [$inst getName]] }
+    if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+    check_placement -verbose
 
-route_until_clean $out/eco_drc.rpt
-global_connect
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "$label: [llength $changed] new or resized cells, [llength $padded] padded, [dict size $touched] nets rerouted"
+    global_route -end_incremental -congestion_report_file [file rootname $report]_congestion.rpt
+    route_until_clean $report
+    global_connect
+}
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName]]
+    }
+    return $masters
+}
+
+legalize_and_route $before $out/eco_drc.rpt eco
 
 # antennas
 # A repaired net that was rerouted can break the rule again. Two rounds left
 # four nets in the fourth pass.
 antenna_rounds 3 $out/eco_antenna_drc.rpt
+
+# repair after the diodes
+# In the fifth pass the diodes and the reroutes of the antenna rounds left 94
+# pins over the slew limit at ss (worst 0.74 ns, mostly header stage nets of
+# two loads), which the repair ahead of them had cleared. The routed design
+# is extracted, and slew and load are repaired once more on that extraction.
+extract_corners $out/eco_diodes
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $out/eco_diodes_$corner.spef }
+set before [cell_masters]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+legalize_and_route $before $out/eco_final_drc.rpt "eco after the diodes"
+antenna_rounds 1 $out/eco_final_antenna_drc.rpt
 
 write_db $out/eco.odb
 
