@@ -76,42 +76,40 @@ The block's met5 straps run from its west edge to its east edge, and their ends 
    * - Run
      - Power at ss
      - Worst static IR drop at ss
-   * - fourth pass, whole sign-off run of ``make signoff``
-     - 105.5 mW, with 5 mW for each macro (an estimate)
-     - 7.7 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``
-   * - release run, to be filled in from its sign-off record
-     - not yet run
-     - not yet run
+   * - fifth pass, ``make signoff`` at ``51777be``
+     - 104.6 mW, of which 78.9 mW for the macros (an estimate)
+     - 7.69 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``, 7.6 mV (0.47%) on ``VSS`` at ``u_level3/u_bank1``
 
-The figures are the block's own drop from ideal sources at the strap ends. The chip grid's drop at the strap ends adds to it, and the two together must stay within the rail's limit. Under the specification's 3% of 1.60 V (48 mV) and the fourth pass's figure, the chip grid may drop 40.3 mV at the block's edges.
+The figures are the block's own drop from ideal sources at the strap ends. The chip grid's drop at the strap ends adds to it, and the two together must stay within the rail's limit. Under the specification's 3% of 1.60 V (48 mV) and the fifth pass's figure, the chip grid may drop 40.3 mV at the block's edges.
 
 Clocks
 ------
 
-``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The block does not meet that yet:
+``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the fifth pass's ``make signoff`` at ``51777be``: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk`` at every sink
-     - ``clk`` at the port registers
-     - Run
+     - ``clk`` at the 1,269 port registers
+     - ``ring_clk`` at its 133 port registers
    * - ss_100C_1v60
-     - 4.36 to 5.18 ns (0.83 ns spread)
-     - every one within 0.43 ns of the mean arrival of 4.53 ns
-     - fourth pass, final extraction
+     - 2.685 to 3.231 ns (0.546 ns spread)
+     - mean 2.797 ns, every one within 0.291 ns of it
+     - mean 1.682 ns, within 0.091 ns
    * - tt_025C_1v80
-     - from the release run
-     - from the release run
-     -
+     - not measured
+     - mean 1.620 ns, within 0.200 ns
+     - mean 0.937 ns, within 0.053 ns
    * - ff_n40C_1v95
-     - from the release run
-     - from the release run
-     -
+     - not measured
+     - mean 1.104 ns, within 0.129 ns
+     - mean 0.622 ns, within 0.036 ns
 
-The parser's and queue manager's registers should be balanced to the block's mean arrival at ss, not to 3.5 ns. Each timing model carries the shortest and longest clock tree path of ``clk`` and ``ring_clk`` at its corner, which a chip clock tree tool reads as the block's insertion delay. No named run has measured ``ring_clk`` insertion yet.
+The clock slew at tt broke its 150 ps limit in that run at 318 clock pins (up to 211 ps), which the eco stage of ``6f65dd9`` addresses; the arrivals above may move by a few tens of picoseconds with it.
 
+The parser's and queue manager's registers should be balanced to the block's mean arrival at ss, not to 3.5 ns. Each timing model carries the shortest and longest clock tree path of ``clk`` and ``ring_clk`` at its corner, which a chip clock tree tool reads as the block's insertion delay. 
 The port budgets are measured from the clock's arrival at the block's reference register, which is the port register nearest the mean arrival. They assume that the register on the other side is clocked at the same time.
 
 .. list-table::
@@ -201,7 +199,7 @@ Estimates and open items
 
 The SRAM macro has a typical Liberty view only. The flow reads it at every corner with twice the cells' derate (10% against 5%), so every timing figure of a path that starts or ends at a macro is an estimate. The IR figures take 5 mW for each macro, also an estimate. The timing models carry no derate, and none of their paths passes through a macro.
 
-The block is not signed off. The fourth pass's whole sign-off run ended with setup at ss missed by 0.141 ns at 3 endpoints (the ring's register read of ``ROOT``, a path that commit ``10ae0a4`` later cut with the core capture of the ring's request), 2,093 pins over the slew limit and 38 over capacitance at ss, 4 antenna nets, and the clock insertion delay and skew of the table above. The release run refreshes every figure of this chapter.
+The block is not signed off. The fifth pass's whole sign-off run (``make signoff`` at ``51777be``) met setup (+0.629 ns at ss) and hold (+0.085 ns at ff), the clock insertion delay and skew of the table above, IR drop, routing, LVS and DRC, and missed the clock slew limit at tt on 318 clock pins, the slew limit at ss on 94 signal pins (worst 0.740 ns) and the antenna rule on 2 nets. The README gives the state of the later runs.
 
 The views have these limits:
 

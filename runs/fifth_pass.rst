@@ -185,7 +185,57 @@ The eco stage's first start at ``be761c2`` stopped in its clock balance on an an
 
 Every sink sat below eight stages. Half the sinks arrived by 2.950 ns, and 98% between 2.64 and 3.25 ns. The earliest were three free regions at the east end with 16 to 34 registers (2.44 to 2.53 ns), whose heads had been sized to ``clkbuf_2`` and ``clkbuf_4`` and could not be slowed further by size, and the latest a strip branch and the free branches of columns 3, 6 and 7, where the root's registers sit. ``4288621`` adds a clock balance to the eco stage, which resizes heads, branch buffers and leaves towards the median arrival, with delay buffers as a choice for early heads. Run on the detailed route's database and extraction, it made 210 resizes in 8 minutes and took the sinks to 2.721 to 3.294 ns (0.573 ns).
 
+The eco stage at ``be761c2``, ``d7e26c0`` and ``51777be``
+--------------------------------------------------------
+
+All three started from the antenna database above, in the checkout of the stopped run brought forward (``build/`` linked to the same folder), so that ``make`` ran again from the eco stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+   * - ``be761c2`` (reset nets keep their wires, global route of ten rounds)
+     - stopped at once in the clock balance, on an antenna diode on a tree net (``Empty command name``)
+   * - ``d7e26c0`` (diodes are no sinks; nets whose extraction does not join their pins lose their wires)
+     - 3 such nets (the trunk and the root's two nets), 171 balance resizes (2.099 to 2.567 ns on the antenna extraction, whose top of the tree read early), 444 slew and 1 capacitance misses repaired (239 resized, 37 buffers), 417 cells changed and 1,066 nets rerouted; the detailed route then stopped twice on ``RESET_B`` pins without an access point (DRT-1231), on reset nets left routed, and the second start kept 14,102 markers from its 2nd pass to its 64th. Stopped
+   * - ``51777be`` (reset nets lose their wires again; routes stop after 30 passes)
+     - 98 reset nets unrouted, no DRT-1231 stop, 0 markers after 10 passes; 112 antenna nets, then 4, 3 and 2 after three rounds (147, 5 and 3 diodes), each round's route clean in 3 to 7 passes; 54 minutes; setup +0.635 ns and hold +0.030 ns after the eco's extraction
+
+The router keeps a stopped run's partial routes in the session, and the next run in the same session never rips them up: the second start at ``d7e26c0`` began at 10,079 markers, the count at which the first had stopped. That is why a stop on a pin without an access point costs the whole stage, and why the eco stage takes the wires off every reset net before the global route, which then needs its ten rounds to keep the strip's reset nets off the macro.
+
+Sign-off at ``51777be``
+-----------------------
+
+Fill, extraction, GDS, the views, ``signoff run signoff/vtu.toml --record`` and the own checks then ran in the same checkout at ``51777be`` (``9c617d3``'s clock report included), 111 minutes from the eco stage's start. Every stage before the eco came from the clean build of ``4288621``'s content and the antenna stage of ``bcbc3f7``, whose scripts equal ``51777be``'s. The verdict was ``SIGNOFF FAIL vtu (not signed off): 25 passed; failed: slack, clocks; open: antenna, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - every item passes: setup +0.629 ns at ss (``u_config/held_address[9]`` to ``u_root/entries[980]``), hold +0.085 ns at ff (``scan_in[8]`` to a header flop's scan input); the check fails on the pending row for setup, which nothing fails under any more
+   * - clocks
+     - clock slew at tt 210.7 ps against 150 ps at ``u_config/default_action[4]``, 318 of 12,720 pins over, all behind 16 ``clkbuf_8`` leaves of 17 to 24 flops (0.24 to 0.34 ns at ss), in both modes; port registers of ``clk`` within 0.291 ns of their mean arrival of 2.797 ns at ss (0.200 ns of 1.620 ns at tt, 0.129 ns of 1.104 ns at ff), of ``ring_clk`` within 0.091 ns of 1.682 ns at ss
+   * - electrical
+     - 94 pins over the 0.5 ns slew limit at ss in both modes (worst 0.740 ns at ``u_header_b/frame[1339]``'s D pin), mostly header stage nets of two loads driven by ``sdfxtp_2`` flops, and repeaters of the reset and config nets; nothing over capacitance or fanout, nothing at tt or ff
+   * - antenna
+     - 2 nets, both on met1 at a gate: ``u_header_b/frame[1447]`` (ratio 569 against 400) and ``net7941`` at ``u_level1/u_bank0/wire7940`` (496), each with a diode that does not shield that piece
+   * - routing, lvs, drc
+     - 0 of 55,961 signal nets open, no short, 6.25 m of wire and 514,097 vias; LVS clean (419,343 instances, 58,787 nets, 1,322 ports, the macros as black boxes); the kit's deck (236 rules) found no marker, in 51 minutes
+   * - power, ir
+     - 104.6 mW at ss on the workload (78.9 mW of it the macros' estimate); static drop 0.481% (7.69 mV) on VDD at ``u_level3/u_bank0`` and 0.475% on VSS
+   * - the other 20 checks
+     - pass (lock, design, size, structure, bench, equiv, crossings, coverage, placement, grid, macros, mutants, parasitics, gatesim, corners, rtl, exceptions, constrained, sdc, goals)
+   * - own checks
+     - views, scan shift (17 chains), four-state reset, kit view and floorplan pass; ``scripts/clock_report.tcl`` on the final extraction: ``latest arrival 3.231 ns at u_level2/a_capture1[0]``, ``earliest arrival 2.685 ns at u_ppt/a_capture[2]``, skew 0.546 ns, ``CLOCK PASS``
+
+The clock balance took the spread from 0.958 ns to 0.546 ns and the latest sink from 3.345 ns to 3.231 ns. Its slew bound was 0.4 ns at ss at the loads of the cell it resized, and leaves were only grown when late, so 16 leaves kept the sizes that the tree stage gave them and broke the limit at tt. The slew misses at ss came after the repair ahead of the diodes, which had cleared 444 of them: the diodes and the reroutes of the antenna rounds.
+
+``6f65dd9`` answers both: sinks may take 0.21 ns at ss in the balance (the leaves that broke the limit read 1.6 times their tt slew at ss), every tree driver whose sinks break that steps up in drive (49 steps on the antenna database; on the final database of ``51777be`` 48 steps left the spread unchanged at 2.685 to 3.231 ns), and slew and load are repaired once more on an extraction after the diode rounds, followed by one more diode round. The repeated legalize-and-reroute steps became one procedure.
+
 Not run
 -------
 
-The clean build's eco stage, fill, GDS, views, ``signoff run --record`` and own checks had not run at this landing, so no figure of this pass comes from a whole sign-off, and the README's table stays the fourth pass's. The clock balance has been judged only by the timer on the detailed route's extraction. The global route's repair has not been compared with the fourth pass at sign-off. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. ``bcbc3f7`` stops the antenna stage's detailed routes after 20 passes and has not run. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the build keeps.
+``6f65dd9`` had not finished at this landing: its eco stage was running from the same antenna database in a copy of the build (``build/`` linked to a copy of the folder), and a ``make signoff`` from an empty ``build/`` in a clean checkout, started at ``d7e26c0`` and brought to ``6f65dd9`` before any stage whose scripts differ had begun, was in its antenna stage, whose first two routes matched the earlier build's marker counts pass for pass. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the clean build runs.

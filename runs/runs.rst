@@ -266,3 +266,23 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers
      - 0.760
      - Fifth pass: a clock tree of another shape
+   * - fifth pass, antenna stage with its 20-pass limit (same build)
+     - ``bcbc3f7``
+     - antenna stage: 2,217 nets to 208, 31 and 6 in three rounds; 371 markers on three nets across level 2's bank 1; the trunk's and root's extraction split
+     - +0.635
+     - 0.000
+     - +0.068 (ff)
+     -
+     - 371 router markers
+     -
+     - Fifth pass: a clock tree of another shape
+   * - fifth pass, eco stage and whole sign-off (same build)
+     - ``51777be``
+     - ``make signoff``: SIGNOFF FAIL, failed slack (stale pending row) and clocks (slew at tt, 318 pins); open antenna (2 nets) and electrical (94 slew pins at ss); clock insertion 3.231 ns, skew 0.546 ns
+     - +0.629
+     - 0.000
+     - +0.085 (ff)
+     - 273 gcells
+     - 0 router markers, DRC and LVS clean
+     - 0.719
+     - Fifth pass: a clock tree of another shape
