@@ -212,18 +212,25 @@ The views have these limits:
 Checks of the views
 -------------------
 
-``make views`` was run on a copy of the fourth pass's final database, and its views were loaded as a chip team would load them:
+The views of the fifth pass's ``make signoff`` at ``51777be`` were loaded as a chip team would load them, each tool on two threads:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - OpenROAD, with the kit's tech LEF (``sky130_fd_sc_hd__nom.tlef``) and cell LEF, the abstract and each corner's timing model, a top level holding one ``vtu``
-     - the block and its 1,322 pins linked at all three corners, the model's setup, hold and clock-to-output arcs reported
-   * - the same top level, block at (102.12, 108.8) um, every signal pin taken to a chip pin by the global and detailed routers
-     - 1,320 nets routed straight onto the block's pins, with no router marker
+   * - OpenROAD, with the kit's tech LEF and cell LEF, the abstract and each corner's timing model and cell Liberty, a top level holding one ``vtu`` with every port taken to a top port, one session for each corner
+     - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; the model's input, output and ring arcs reported
    * - OpenSTA, with the netlist, each mode's SDC and the ss and ff SPEF
-     - worst setup -0.141 ns at ss and hold +0.025 ns at ff in both modes, and the setup and hold slack of every port equal to the flow's own timing with the repository's constraints
+     - both SDC files read with no error and no other file; setup +0.635 ns at ss and hold +0.087 ns at ff in the functional mode, the flow's +0.635 ns and the sign-off command's +0.085 ns; shift mode +6.621 ns and +0.087 ns; no slew, capacitance or fanout violator
    * - KLayout, the GDS
-     - one top cell ``vtu`` of the block's size, no empty cell, ten SRAM instances and no 512x32 cell, a label on every pin of the abstract at its layer and place
+     - one top cell ``vtu`` of the block's size, ten SRAM instances, no 512x32 cell, no empty cell; the abstract's obstruction ends at y 1,860.72 um, as the GDS's last shape does
+   * - not run
+     - timing at tt with the netlist, the abstract's timing against the flat netlist, and any DRC, LVS or antenna check of the GDS at the chip level
+
+What a chip team meets when it loads them:
+
+* ``out_a_len_delta[1:0]`` and ``out_b_len_delta[1:0]`` have no arcs in the timing models, and ``scan_en`` and ``scan_mode`` have none either, so a chip check lists them as unconstrained.
+* ``rst_n`` and ``ring_rst_n`` have no input delay (see the port budgets above), and OpenSTA's ``check_setup`` lists them.
+* The worst hold path of the functional mode starts at ``scan_in[8]``, since holding ``scan_en`` at 0 by case analysis does not remove the scan input's hold check.
+* 3,274 drivers have no parasitics in the SPEF. None drives a load: 2,770 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 392 ``buf_4`` cells in the header delay lines on unread input window bits.

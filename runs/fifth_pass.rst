@@ -235,6 +235,11 @@ The clock balance took the spread from 0.958 ns to 0.546 ns and the latest sink 
 
 ``6f65dd9`` answers both: sinks may take 0.21 ns at ss in the balance (the leaves that broke the limit read 1.6 times their tt slew at ss), every tree driver whose sinks break that steps up in drive (49 steps on the antenna database; on the final database of ``51777be`` 48 steps left the spread unchanged at 2.685 to 3.231 ns), and slew and load are repaired once more on an extraction after the diode rounds, followed by one more diode round. The repeated legalize-and-reroute steps became one procedure.
 
+Views loaded as a chip team would
+---------------------------------
+
+The views of ``51777be`` were loaded in OpenROAD (abstract and timing models under a trial top, one session a corner), OpenSTA (netlist, plain SDC of each mode, ss and ff SPEF) and KLayout (GDS). All three loaded with no error. OpenSTA read setup +0.635 ns at ss and hold +0.087 ns at ff, the flow's own +0.635 ns and the sign-off command's +0.085 ns within 2 ps. The integration notes list what a chip team meets. One finding is a weakness of the design rather than of the views: of the 3,274 drivers without parasitics, 450 are buffers and gates on unread nets, 392 of them ``buf_4`` cells in the header delay lines on unread input window bits. They serve no function, and their source was not traced in this pass.
+
 Not run
 -------
 
