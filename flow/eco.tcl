@@ -379,11 +379,23 @@ proc legalize_and_route {before report label} {
     set padded {}
     foreach inst $changed { lappend padded {*}[get_cells -quiet [$inst getName]] }
     if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
+    foreach inst $changed { lappend ::padded_cells [$inst getName] }
     detailed_placement
+    # In the fifth pass the second repair resized ten flops in the header
+    # boxes that could not keep the padding (DPL-0011), and check_placement
+    # stopped the stage. The padding then goes, and the new cells are
+    # legalized once more while the rest stay locked.
+    if {[catch {check_placement -verbose} message]} {
+        puts "$label: padding not kept ($message), legalized again without it"
+        set unpadded {}
+        foreach name $::padded_cells { lappend unpadded {*}[get_cells -quiet $name] }
+        set_placement_padding -instances $unpadded -left 0 -right 0
+        detailed_placement
+        check_placement -verbose
+    }
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-    check_placement -verbose
 
     set touched {}
     foreach inst $changed {
@@ -401,6 +413,7 @@ proc legalize_and_route {before report label} {
     route_until_clean $report
     global_connect
 }
+set padded_cells {}
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
