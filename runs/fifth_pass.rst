@@ -240,7 +240,17 @@ Views loaded as a chip team would
 
 The views of ``51777be`` were loaded in OpenROAD (abstract and timing models under a trial top, one session a corner), OpenSTA (netlist, plain SDC of each mode, ss and ff SPEF) and KLayout (GDS). All three loaded with no error. OpenSTA read setup +0.635 ns at ss and hold +0.087 ns at ff, the flow's own +0.635 ns and the sign-off command's +0.085 ns within 2 ps. The integration notes list what a chip team meets. One finding is a weakness of the design rather than of the views: of the 3,274 drivers without parasitics, 450 are buffers and gates on unread nets, 392 of them ``buf_4`` cells in the header delay lines on unread input window bits. They serve no function, and their source was not traced in this pass.
 
+The eco stage at ``6f65dd9``
+----------------------------
+
+It ran from the same antenna database in a copy of the build. The clock balance made the same 171 resizes, and the new step-up then made 49 steps on drivers of sinks over 0.21 ns at ss, with the spread unchanged on the antenna extraction. The repair ahead of the diodes and the detailed route went as at ``51777be`` (444 slew misses, 466 cells changed, 1,136 nets rerouted, clean after 4 passes). The diode rounds took 120 nets to 10, 3 and 3. The repair on the extraction after them found 201 slew misses and 1 capacitance miss, resized 71 cells and added 6 buffers, and its legalization then stopped the stage: ten of the resized cells, mostly header flops in the boxes, could not keep their site of padding (``DPL-0011``, then ``DPL-0033`` from ``check_placement``). ``87c75f4`` legalizes such cells once more without padding; its run started before this landing and had not ended.
+
+A clean build
+-------------
+
+``make signoff`` ran from an empty ``build/`` in a clean checkout, started at ``d7e26c0`` and brought to ``9c617d3``, ``51777be`` and ``6f65dd9`` before any stage whose scripts changed had begun (the eco and final stamps were written again at each step). It ran at low priority beside the runs above, from synthesis at 10:35 to the detailed route at 12:21, and was stopped in the antenna stage's third round for this landing. Its detailed route's extraction at ss equals the earlier build's byte for byte apart from the date line, its global route ended with the same 287 congested gcells, and its antenna rounds left the same 208 and 31 nets, so the stages that the sign-off at ``51777be`` took from the earlier build are those a clean build of the same scripts makes.
+
 Not run
 -------
 
-``6f65dd9`` had not finished at this landing: its eco stage was running from the same antenna database in a copy of the build (``build/`` linked to a copy of the folder), and a ``make signoff`` from an empty ``build/`` in a clean checkout, started at ``d7e26c0`` and brought to ``6f65dd9`` before any stage whose scripts differ had begun, was in its antenna stage, whose first two routes matched the earlier build's marker counts pass for pass. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the clean build runs.
+No sign-off ran after ``51777be``. The eco stage of ``87c75f4`` had not ended at this landing, and the clean build was stopped before its eco stage, so no whole ``make signoff`` from an empty ``build/`` has run at one commit in this pass. ``repair.tcl`` still carries its own copy of the old wire figures, and the placement stages read the kit's. The style pass and the folding of repeated flow code that the release asks for were not done, since they change the scripts of stages that the clean build runs.

@@ -47,7 +47,7 @@ Nothing is signed off. Open, each with its figure, cause and attempts in `signof
 - 94 pins over the slew limit at ss, made by the diodes and reroutes after the eco stage's repair;
 - 2 antenna nets on met1 whose diodes do not shield the piece at the gate.
 
-`6f65dd9` changes the eco stage for the first two (a slew rule at the sinks in the clock balance, a step up for leaves over it, and a second repair of slew and load after the diode rounds). At this landing it was running in a copy of the build above, and `make signoff` from an empty `build/` in a clean checkout brought to `6f65dd9` was in its antenna stage; neither had reached sign-off. Also open, outside the sign-off checks: the global route ends with 273 congested gcells in the header boxes that the root's cells overlap, where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). Two mutants survive the bench (90 and 102), and neither can be told apart from the design at the ports; the run record gives the reasoning. The release, the style pass and the folding of repeated flow code have not been done.
+`6f65dd9` changes the eco stage for the first two (a slew rule at the sinks in the clock balance, a step up for drivers of sinks over it, and a second repair of slew and load after the diode rounds). Its run stopped in the second repair's legalization, which could not keep the padding of ten resized header flops, and `87c75f4` legalizes such cells again without it; that run had not ended at this landing. A `make signoff` from an empty `build/` was stopped in its antenna stage for this landing, after its detailed route had matched the build above byte for byte in its extraction. No sign-off has run after `51777be`, and none from an empty `build/` at one commit in this pass. Also open, outside the sign-off checks: the global route ends with 273 congested gcells in the header boxes that the root's cells overlap, where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). Two mutants survive the bench (90 and 102), and neither can be told apart from the design at the ports; the run record gives the reasoning. The release, the style pass and the folding of repeated flow code have not been done.
 
 ## RTL freeze
 
