@@ -1,123 +1,168 @@
 Interface
 =========
 
-The VTU classifies every frame on two lanes by its outer VID and source OUI, its Ethertype and its ingress port, and returns the frame header with tags pushed, popped or swapped. This chapter states what is seen at the ports and through the register ring, which is all that verification needs. Timing budgets and the floorplan are in the plan.
+The VTU classifies every frame on two lanes by its outer VID and source OUI, its Ethertype and its ingress port, and returns the frame header with tags pushed, popped or swapped. It is configured through a register ring on a clock of its own. Port timing budgets, the pipeline and the floorplan are derived in the plan.
 
 Ports
 -----
 
-Lane ``a`` and lane ``b`` have identical ports. ``x`` stands for either lane.
+Lane ``a`` and lane ``b`` have identical ports, and ``x`` stands for either lane. The Reset column gives the value of an output while the reset of its domain is asserted.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Clock
+     - Reset
      - Meaning
    * - ``in_x_valid``
      - in
      - 1
      - ``clk``
-     - header window offered
+     -
+     - a header window is offered
    * - ``in_x_ready``
      - out
      - 1
      - ``clk``
-     - registered; a window is taken at a rising edge of ``clk`` where valid and ready are both high
+     - 0
+     - the lane can take a window, driven from a register
    * - ``in_x_data``
      - in
      - 256
      - ``clk``
+     -
      - frame bytes 0 to 31, byte 0 in bits 255:248
    * - ``in_x_port``
      - in
      - 5
      - ``clk``
-     - ingress port, 0 to 27 on this chip, and 28 to 31 classified like the others
+     -
+     - ingress port (0 to 27 on this chip, and 28 to 31 classified like the others)
    * - ``in_x_len``
      - in
      - 14
      - ``clk``
+     -
      - frame length in bytes, 64 to 16,375
    * - ``out_x_valid``
      - out
      - 1
      - ``clk``
-     - edited window present, taken by the queue manager in every cycle
+     - 0
+     - an edited window is present, and the queue manager takes it in that cycle because the lanes have no backpressure
    * - ``out_x_data``
      - out
      - 320
      - ``clk``
+     - none
      - edited bytes 0 to 39, byte 0 in bits 319:312
    * - ``out_x_port``
      - out
      - 5
      - ``clk``
+     - none
      - ``in_x_port`` of the frame
    * - ``out_x_len``
      - out
      - 14
      - ``clk``
+     - none
      - ``in_x_len`` + ``out_x_len_delta``
    * - ``out_x_len_delta``
      - out
      - 5
      - ``clk``
+     - none
      - signed length change in bytes, -8 to +8
    * - ``clk``
      - in
      - 1
+     -
      -
      - core clock, 75 MHz
    * - ``rst_n``
      - in
      - 1
      - async
+     -
      - core reset, asserted low
    * - ``ring_clk``
      - in
      - 1
+     -
      -
      - ring clock, 20 MHz, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
      - async
+     -
      - ring reset, asserted low
-   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[15:0]``
+   * - ``ring_in_valid``
      - in
-     - 18
+     - 1
      - ``ring_clk``
-     - ring words from the previous node
-   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[15:0]``
+     -
+     - a ring word is present
+   * - ``ring_in_sof``
+     - in
+     - 1
+     - ``ring_clk``
+     -
+     - the word starts a frame
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     -
+     - ring word from the previous node
+   * - ``ring_out_valid``
      - out
-     - 18
+     - 1
      - ``ring_clk``
-     - ring words to the next node
+     - 0
+     - a ring word is present
+   * - ``ring_out_sof``
+     - out
+     - 1
+     - ``ring_clk``
+     - 0
+     - the word starts a frame
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - none
+     - ring word to the next node
    * - ``scan_en``
      - in
      - 1
+     - ``clk``
      -
      - scan shift enable, 0 in functional mode
    * - ``scan_mode``
      - in
      - 1
+     - ``clk``
      -
      - test mode, 0 in functional mode
    * - ``scan_in[16:0]``
      - in
      - 17
      - ``clk``, ``ring_clk``
-     - scan chain inputs, chain 16 on ``ring_clk``
+     -
+     - scan chain inputs, chains 0 to 15 on ``clk`` and chain 16 on ``ring_clk``
    * - ``scan_out[16:0]``
      - out
      - 17
      - ``clk``, ``ring_clk``
-     - scan chain outputs, low until the chains are stitched
+     - none
+     - scan chain outputs, tied low in the RTL until the chains are stitched
 
-All inputs are sampled, and all outputs change, at rising edges of their clock.
+All inputs are sampled, and all outputs change, at rising edges of their clock. ``in_x_ready`` and ``out_x_valid`` are cleared as soon as ``rst_n`` falls. ``ring_out_valid`` and ``ring_out_sof`` are cleared at the first ``ring_clk`` edge after ``ring_rst_n`` falls. Outputs with no reset value carry no meaning while the valid output of their group is low, and ``scan_out`` carries chain data only in shift mode.
 
 Lanes
 -----
@@ -127,7 +172,7 @@ Transfer and latency
 
 A window is taken at rising edge n of ``clk`` when ``in_x_valid`` and ``in_x_ready`` are both high before that edge. Its edited window is driven on ``out_x_*`` with ``out_x_valid`` high from edge n+15 to edge n+16, so a sampler at edge n+16 sees it. The latency is exactly 15 cycles for every frame on both lanes, whatever the tables hold. Each lane keeps its frames in order. ``out_x_valid`` is high for exactly one cycle for each window taken, and low in every other cycle. While ``out_x_valid`` is low, the other output ports carry no meaning.
 
-``in_a_ready`` follows the enable bit of ``CONTROL`` one ``clk`` cycle later, and is low while the core is in reset. Clearing the bit stops new windows only, and frames already taken leave as usual. ``in_b_ready`` is the same, except that it is low for one cycle for each table access (see `Table accesses and the lane-B slot`_). With both lanes offered a window in every cycle and no table access, the block takes two windows per cycle.
+``in_a_ready`` follows ``CONTROL.ENABLE`` one ``clk`` cycle later, and is low while the core is in reset. Clearing ``ENABLE`` stops new windows only, and frames already taken leave as usual. ``in_b_ready`` is the same, except that it is low for one cycle for each table access (see `Table accesses and the lane-B slot`_). With both lanes offered a window in every cycle and no table access, the block takes two windows per cycle.
 
 Key
 ~~~
@@ -148,24 +193,24 @@ Bytes are numbered from 0 as they arrive. Bytes 12 and 13 hold the first TPID or
    * - Ethertype
      - bytes 12 and 13 with no tag, 16 and 17 with one, 20 and 21 with two
    * - VID
-     - the outer tag's VID (TCI bits 11:0) when the outer tag is present and its VID is not 0; otherwise the default VID of the ingress port
+     - the outer tag's VID (TCI bits 11:0) when the outer tag is present with a VID other than 0, and the default VID of the ingress port otherwise
    * - OUI
      - bytes 6 to 8 (the first three bytes of the source MAC address)
    * - key
      - 36 bits, the VID in bits 35:24 and the OUI in bits 23:0
 
-A priority-tagged frame (outer VID 0) is classified on its port's default VID. Its tag stays in the frame unless the action edits it.
+A priority-tagged frame (outer VID 0) therefore takes its port's default VID, and its tag stays in the frame unless the action edits it.
 
 Classification
 ~~~~~~~~~~~~~~
 
 Three sources each give an action index of 8 bits, where 0 means that the source has no rule for the frame.
 
-1. The trie gives the action of the longest rule that matches the key, and the kind of that rule: a MAC-based rule has an OUI part (length 13 to 36), a VID rule has none (length 0 to 12). The walk below yields both.
+1. The trie gives the action of the longest rule that matches the key, and the kind of that rule. A MAC-based rule has an OUI part (length 13 to 36), and a VID rule has none (length 0 to 12). The walk below yields both.
 2. The protocol lookup gives the port and protocol table (PPT) entry of the frame's ingress port and matcher, when a matcher matches its Ethertype. The matcher is the lowest-numbered enabled matcher whose Ethertype equals the frame's. With no match, this source gives 0.
 3. The port default gives the default action of the ingress port.
 
-A frame is keyed by its own VID when its outer tag is present with a VID other than 0, and by its port's default VID otherwise (untagged and priority-tagged frames). The action index is the first non-zero one of this list:
+The action index comes from the first source, in the rank order below, that gives an index other than 0. The order depends on whether the key's VID came from the frame's outer tag or from the port default.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +323,7 @@ Trie
 Levels and strides
 ~~~~~~~~~~~~~~~~~~
 
-The trie walks the 36-bit key in five chunks. ``ROOT_BITS`` (b) is a build constant between 5 and 7, readable in ``INFO``.
+The trie walks the 36-bit key in five chunks. The root's stride ``ROOT_BITS`` (b) is a build constant that may lie between 5 and 7, and ``INFO`` reads it. The block is built with b = 6, so the root holds 64 entries and level 1 nodes hold 64 entries each.
 
 .. list-table::
    :header-rows: 1
@@ -326,30 +371,24 @@ Every entry is 16 bits. Bit 15 is the indicator (1 result, 0 pointer) and bit 14
 
    * - Kind
      - Bits 15:14
-     - Bits 13:4
-     - Bits 3:0
+     - Other bits
    * - result
      - 10
-     - 13:12 are 0, 11:4 the action index
-     - prefix length
+     - 13:12 zero, 11:4 the action index, 3:0 the prefix length
    * - full-node pointer in levels 1 to 3
      - 00
-     - 13:12 the node (entry addresses {13:12, 8'h00} to {13:12, 8'hFF} of the next level), 11:4 the covering action
-     - prefix length
+     - 13:12 the node (entry addresses {13:12, 8'h00} to {13:12, 8'hFF} of the next level), 11:4 the covering action, 3:0 the prefix length
    * - full-node pointer in the root
      - 00
-     - 13:8 entry address bits 9:4 of the level 1 node, 7:4 the covering action's bits 7:4
-     - the covering action's bits 3:0
+     - 13:8 entry address bits 9:4 of the level 1 node, 7:0 the covering action
    * - pointer with skip
      - 01
-     - 13:5 entry address bits 9:1 of a one-entry node, 4 ignored
-     - prefix length
+     - 13:5 entry address bits 9:1 of a one-entry node, 4 ignored, 3:0 the prefix length
    * - empty
      - 00
-     - node field (13:12 in levels 1 to 3, 13:8 in the root) 0, the other bits ignored
-     - ignored
+     - node field (13:12 in levels 1 to 3, 13:8 in the root) zero, the other bits ignored
 
-The prefix length is the length, within this level's stride, of the rule that set the entry. The lookup ignores it, and the ring master keeps it for its own insert and delete; for root pointers, whose bits 3:0 hold part of the covering action, the master keeps the length in its shadow. A full node never starts at entry address 0, so a pointer to it is never empty. Level 1 nodes have at least 32 entries, so entry address bits 3:0 of a level 1 node are 0. Every ``ROOT`` register resets to the empty entry 0x0000.
+The prefix length is the length, within this level's stride, of the rule that set the entry. The lookup ignores it, and the ring master keeps it for its own insert and delete. A root pointer has no room for it, so the master keeps that length in its shadow. A full node never starts at entry address 0, so a pointer to it is never empty. Level 1 nodes have at least 32 entries, so entry address bits 3:0 of a level 1 node are 0. The reset value of every ``ROOT`` register, 0x0000, is an empty entry.
 
 The covering action of a full-node pointer is the action of the longest rule that ends in this entry's stride and encloses the node's path, or 0 when there is none. A one-entry node holds the same in its word.
 
@@ -363,7 +402,7 @@ The walk carries an action A and its kind K (VID rule or MAC-based). It starts w
 3. If E is a full-node pointer, and its covering action is not 0, A becomes that action and K becomes MAC-based when E was read from level 2 or 3, VID rule when E was read from the root or level 1. The next entry is the word at entry address node + c of this level. The ring master aligns every full node to its size, so the sum never carries.
 4. If E is a pointer with skip, it points to a one-entry node, which is one 32-bit word at the even entry address pointer. Its bits 15:0 are the node's entry, bits 31:24 the chunk that the path requires, and bits 23:16 the node's covering action. When that covering action is not 0, A becomes it and K becomes MAC-based when this level is 3 or 4, VID rule when this level is 1 or 2. When c, extended with zeros to 8 bits on level 1, equals the required chunk, the node's entry is the next entry. Otherwise the walk ends with A and K.
 
-After level 4, the entry E that level 4 gives ends the walk: a result with its action index, MAC-based, and any other entry with A and K.
+After level 4, the entry E that level 4 gives ends the walk. A result ends it with its action index as a MAC-based rule, and any other entry ends it with A and K.
 
 Entry address e of a level lies in bank e[9], word e[8:1] of that bank, and half e[0] of the word (0 for bits 15:0). The ring addresses a level by its 512 words, where word w holds entries 2w (bits 15:0) and 2w+1 (bits 31:16).
 
@@ -372,13 +411,13 @@ Rules and how the ring master writes them
 
 A rule is a prefix of the key, of length L from 0 to 36, and an action index from 1 to 255. A VID range is written as the prefixes that cover it. The lookup gives the action of the longest rule that matches, and its kind, as the walk above computes from entries that the master builds by these rules:
 
-* A rule ends in the stride that holds its last bit. It sets every entry of its node that it covers, except entries owned by longer rules of the same stride (controlled prefix expansion): an entry that is empty or holds a result takes a result with the rule's action and length; an entry that holds a full-node pointer takes the rule's action as its covering action; an entry that holds a pointer with skip passes the rule's action to the covering action of its one-entry node.
+* A rule ends in the stride that holds its last bit. It sets every entry of its node that it covers, except entries owned by longer rules of the same stride (controlled prefix expansion). An entry that is empty or holds a result takes a result with the rule's action and length. An entry that holds a full-node pointer takes the rule's action as its covering action, and an entry that holds a pointer with skip passes the rule's action to the covering action of its one-entry node.
 * A rule's action never goes below its own stride as a result. A longer rule's new node starts empty, and the pointer to it, or the one-entry node, carries the shorter rule as its covering action. The walk carries that action down, so the results in levels 2 to 4 all belong to MAC-based rules.
-* The master keeps every free node empty: it writes all words of the four levels to 0 once before it enables the lanes, and writes a node's used words back to 0 when it frees the node. A new node therefore needs only the words of its own entries.
+* The master keeps every free node empty. It writes all words of the four levels to 0 once before it enables the lanes, and writes a node's used words back to 0 when it frees the node. A new node therefore needs only the words of its own entries.
 * A path that leads to exactly one full chunk value at a level of the OUI, with nothing else below the entry above it, may use a one-entry node.
-* On insert the deepest level is written first and the pointer to a new node last. On delete the top entry that changes is written first and the nodes freed below it after. Each ring frame applies one write, and frames arrive further apart than the longest lane-B write delay, so every lookup sees the rule set before or after the change, never a mix.
+* On insert the deepest level is written first and the pointer to a new node last. On delete the top entry that changes is written first and the nodes freed below it after. Each ring frame applies one write, and lookups see the writes in their order (see `Shared resources and write order`_), so every lookup sees the rule set before or after the change, never a mix.
 
-Writes for each kind of change, with s1 = 12 - b and all nodes on the path already present unless stated:
+Writes for each kind of change, with all nodes on the path already present unless stated:
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +455,14 @@ Tables
      - as the walk computes
    * - PPT
      - 256 x 32
-     - entry 2w in bits 15:0, entry 2w+1 in bits 31:16; entry bits 7:0 are the action index, bits 15:8 are not read by the lookup
+     - entry 2w in bits 15:0 and entry 2w+1 in bits 31:16, each with the action index in bits 7:0 (bits 15:8 are not read by the lookup)
      - entry {port[4:0], matcher[3:0]}
    * - XAT
      - 256 x 32
      - one action
      - action index
 
-Tables are not reset. Their contents after power-up are unknown, and a core reset leaves them unchanged.
+Tables are not reset. Their contents after power-up are unknown, and neither reset changes them. A lookup that reaches a word that was never written gives an unknown result, so the master writes every word that a lookup can reach before it sets ``ENABLE``.
 
 Register ring
 -------------
@@ -463,9 +502,7 @@ The ring carries 16-bit words. A word is present when ``ring_in_valid`` is high 
 
 The VTU's node ID is 0x56. A word present at ``ring_in`` at edge k is driven on ``ring_out`` from edge k to edge k+1, with ``ring_out_valid`` and ``ring_out_sof`` equal to the input's, so the node adds one ``ring_clk`` of delay. Cycles without a valid word may fall anywhere inside a frame. A word with ``ring_in_sof`` high always starts a new frame, so a frame cut short is dropped. Words after the fourth without ``sof`` are passed unchanged and ignored.
 
-After a ring reset the node neither decodes nor forwards any word until the first word with ``ring_in_sof`` high, which it takes as the start of a frame. A frame cut by the reset therefore never reaches the next node in two parts: the next node holds the words sent before the reset as a short frame, and drops them when the next ``sof`` arrives.
-
-Frames for other node IDs are passed unchanged. A frame for the VTU is passed with these changes:
+Frames for other node IDs are passed unchanged. A frame for the VTU is passed with the changes below. Its status is decided, and a readback frame's copy is taken, from the state just before the edge that takes word 0.
 
 .. list-table::
    :header-rows: 1
@@ -479,9 +516,9 @@ Frames for other node IDs are passed unchanged. A frame for the VTU is passed wi
    * - command other than 1, 2 or 3
      - 3
      - none
-   * - write or read while a read is still in the crossing (pending)
+   * - write or read while a read is pending
      - 2
-     - none, the frame is dropped
+     - none, the request is not posted
    * - write
      - 1
      - the request is posted when word 3 is taken
@@ -490,16 +527,14 @@ Frames for other node IDs are passed unchanged. A frame for the VTU is passed wi
      - the request is posted when word 3 is taken, and its answer goes to the readback register
    * - readback
      - 1
-     - words 1 to 3 are replaced by the readback register, copied whole as it stood before the edge that takes word 0
+     - words 1 to 3 are replaced by a whole copy of the readback register
 
-The status is decided, and a readback frame's copy taken, when word 0 is taken. A read that completes at that edge is not in the copy, which still shows it pending.
-
-A request that either reset cuts off is never replayed, and a cut write is applied whole or not at all. A ring reset drops a register request that the core has not yet applied and a table request whose lane-B slot has not been taken. A table write whose slot was taken completes and is counted, while the answer of a read is lost. What ``rst_n`` does is given in `Resets and modes`_.
+A read that completes at the edge that takes word 0 is therefore not in that frame's copy, which still shows it pending, and a write or read frame whose word 0 is taken at that edge is still busy. A write or read frame that is cut short keeps the status that its word 0 was given, although nothing is posted.
 
 Readback
 ~~~~~~~~
 
-The ring side counts posted reads in 8 bits, from 0 after a ring reset, and gives each read the next number. The readback register holds the answer of the latest completed read:
+The ring side numbers posted reads in 8 bits. The first read after a ring reset is number 1, and the number wraps from 255 to 0. The readback register holds the answer of the latest completed read.
 
 .. list-table::
    :header-rows: 1
@@ -509,13 +544,13 @@ The ring side counts posted reads in 8 bits, from 0 after a ring reset, and give
      - Content
    * - 1
      - 15
-     - pending: a read was posted and has neither completed nor been dropped
+     - pending, set when a read is posted and cleared when it completes or is dropped
    * - 1
      - 14:8
      - 0
    * - 1
      - 7:0
-     - number of the read whose data words 2 and 3 hold (0 after a ring reset)
+     - number of the read whose data words 2 and 3 hold
    * - 2
      - 15:0
      - data bits 31:16
@@ -523,14 +558,14 @@ The ring side counts posted reads in 8 bits, from 0 after a ring reset, and give
      - 15:0
      - data bits 15:0
 
-A read's answer is in the readback register at most 8 ``ring_clk`` cycles after the edge that takes the read's word 3. With frames back to back, the third frame after a read therefore returns its answer. A read dropped by a reset clears pending and leaves the data and number unchanged, so the master sees a stale number. Data and number are reset only by ``ring_rst_n``.
+Every bit of the readback register is 0 after a ring reset. A read's answer is in the readback register at most 8 ``ring_clk`` cycles after the edge that takes the read's word 3. With frames back to back, the third frame after a read therefore returns its answer. A read dropped by a core reset clears pending and leaves the data and number unchanged, so the master sees a stale number.
 
-The crossing carries one request at a time, so requests are applied in the order of their frames, and a read returns the effect of every earlier write. The core captures a request into its own registers one ``clk`` cycle after the request's toggle leaves the synchronizer and decodes it in the next cycle. A write is applied, at one ``clk`` edge for a register and at its slot edge for a table word, and completes in the crossing within 4 ``ring_clk`` cycles of the edge that takes its word 3. The next frame's word 3 comes at least 4 cycles later, so back-to-back write frames are all accepted and posted. A read holds the crossing until its answer arrives. A write or read frame whose word 0 is taken while a read is pending is refused as busy (status 2), which can happen within 8 cycles of the read's word 3. Readback frames are never busy.
+The crossing carries one request at a time, so requests are applied in the order of their frames, and a read returns the effect of every earlier write. A register write is applied at one ``clk`` edge, and a table write at its slot edge. A write has left the crossing at most 3 ``ring_clk`` cycles after the edge that takes its word 3, before the next frame's word 3 can arrive, so back-to-back write frames are all accepted and posted. A read holds the crossing until its answer arrives, and a write or read frame whose word 0 is taken meanwhile is busy. Readback frames are never busy.
 
 Registers
 ~~~~~~~~~
 
-Addresses are 16 bits. Register bits that are not listed read as 0 and ignore writes. Writes to addresses that are not listed are accepted, counted and ignored, and reads from them return 0.
+Addresses are 16 bits. Register bits that are not listed read as 0 and ignore writes. A write to an address that is not listed, or to a read-only register, is accepted, counted and ignored. A read from an address that is not listed returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +579,7 @@ Addresses are 16 bits. Register bits that are not listed read as 0 and ignore wr
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: the lanes take windows
+     - bit 0 ``ENABLE``, set to let the lanes take windows
    * - 0x0001
      - ``WRITE_COUNT``
      - RO
@@ -601,16 +636,36 @@ Addresses are 16 bits. Register bits that are not listed read as 0 and ignore wr
      - none
      - one action
 
-``ROOT[i]`` for i at or above 2^b is not listed. ``WRITE_COUNT`` counts every write request that the core applies, to registers and tables alike, and counts a table write when its lane-B slot is taken.
+``ROOT[i]`` for i at or above 2^b is not listed. ``WRITE_COUNT`` counts every write request that the core applies, to registers and tables alike, and counts a table write at its slot edge.
 
-Registers are written in the ``clk`` domain, whole, at one edge. A lookup that reads a register in the cycle of that edge uses the old value, and later lookups the new one, so each lookup sees a whole old or a whole new value.
+Registers are written in the ``clk`` domain, whole, at one edge. A lookup that samples a register at that edge gets the old value, and one that samples it at a later edge gets the new value, so each lookup sees a whole old or a whole new value.
 
 Table accesses and the lane-B slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A table read or write moves one whole 32-bit word and takes one lane-B slot. The core drives ``in_b_ready`` low for one cycle, so lane B takes no window at the next edge (the slot edge). The access travels down lane B in the place of that window and uses the table's RW port, while lane A uses the R port.
+A table read or write moves one whole 32-bit word and takes one lane-B slot. The core drives ``in_b_ready`` low for one cycle, so lane B takes no window at the next edge (the slot edge). The access travels down lane B in the place of that window and uses the table's RW port, while lane A uses the R port. Slots are taken whether ``ENABLE`` is set or not. While it is clear, ``in_b_ready`` is low anyway and the slot shows at no port.
 
-The slot edge s orders the access against lookups exactly:
+An access with slot edge s reaches its macro at the edge where a window taken at edge s would read that table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Edge at which the macro takes the access
+   * - level 1
+     - s + 3
+   * - level 2
+     - s + 5
+   * - level 3
+     - s + 7
+   * - level 4
+     - s + 9
+   * - PPT
+     - s + 9
+   * - XAT
+     - s + 12
+
+The slot edge orders a write against lookups exactly:
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +681,14 @@ The slot edge s orders the access against lookups exactly:
    * - lane B, window taken before edge s
      - the old word
 
-Lane A's window taken at edge s reads each table in the same cycle as the write, and the core forwards the written word whole to it, because the macro leaves a read of a word being written undefined. A table read returns the word as it stands after every write of an earlier slot. The longest lane-B write delay, from the slot edge to the edge that writes the XAT, is 12 cycles.
+Lane A's window taken at edge s reads each table in the same cycle as the write, and the core forwards the written word whole to it, because the macro leaves a read of a word being written undefined. A lane-A read of any other word in that cycle gets that word's own value. A table read returns the word as it stands after every write of an earlier slot.
+
+Shared resources and write order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two lanes never contend. Lane A reads each macro through its R port and lane B through its RW port, and both lanes read ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` at the same points of their pipelines. Windows on the two lanes can therefore read the same word or register in the same cycle, and windows taken at the same edge see the same register values.
+
+Because a frame is four words long, each request reaches the core at least four ``ring_clk`` cycles after the one before it, and by then every earlier table write has reached its macro. Every lookup therefore sees the registers and tables as they stand after some leading part of the sequence of applied writes. A window taken at a later edge, on either lane, has seen at least as many of those writes as a window taken at an earlier edge.
 
 Resets and modes
 ----------------
@@ -639,17 +701,19 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Event
      - What is seen
    * - ``rst_n`` low
-     - ``in_x_ready`` and ``out_x_valid`` low, frames in flight lost, ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` at reset values, every frame for the VTU refused (status 3), tables unchanged, a request in the crossing dropped (a table write that the macro is about to take is completed, as below)
+     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on, every frame for the VTU is refused (status 3), and a request in the crossing is dropped.
    * - ``rst_n`` released
-     - lanes stay closed until the master sets ``ENABLE``; ring frames whose word 0 comes within 4 ``ring_clk`` cycles of the release may still be refused
+     - The lanes stay closed until the master sets ``ENABLE``. A frame for the VTU whose word 0 is taken at one of the first two ``ring_clk`` edges after the release is still refused.
    * - ``ring_rst_n`` low
-     - ``ring_out_valid`` low from the next ``ring_clk`` edge, ring words dropped, a request in the crossing dropped unless the core has applied it or given it its slot (see `Frames`_), lookups go on with the registers and tables as they stand
+     - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot. The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
    * - ``ring_rst_n`` released
-     - words taken at the first two ``ring_clk`` edges after the release are dropped; after them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts
+     - Words taken at the first two ``ring_clk`` edges after the release are dropped. After them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts.
 
-A lane-B write is cancelled when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and completed otherwise. No table word is ever partly written.
+Because the node forwards nothing after a ring reset until a frame starts, a frame cut by the reset never reaches the next node in two parts. The next node holds the words sent before the reset as a short frame, and drops them when the next ``sof`` arrives.
 
-``scan_mode`` high bypasses both reset synchronizers and deselects every macro. ``scan_en`` high shifts the scan chains and opens every clock gate. Both are low in functional mode.
+A request that either reset cuts off is never replayed, and a register write is applied whole or not at all. A table write whose slot was taken completes and is counted even if ``ring_rst_n`` falls afterwards, and the answer of a table read whose slot was taken is then lost. A core reset cancels a table write when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and lets it complete otherwise. No table word is ever partly written.
+
+``scan_mode`` high bypasses every reset synchronizer and deselects every macro, so scan shifting leaves the tables unchanged. ``scan_en`` high shifts the scan chains and opens every clock gate. Both are low in functional mode. In shift mode ``clk`` and ``ring_clk`` both run at 20 MHz.
 
 RTL freeze
 ----------
