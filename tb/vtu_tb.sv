@@ -173,8 +173,6 @@ module vtu_tb;
   } slotted_write_t;
 
   typedef struct {
-    int table_number;
-    int word;
     logic [15:0] address;
     logic [31:0] old_data;
     logic [31:0] new_data;
@@ -198,9 +196,7 @@ module vtu_tb;
   longint switch_high [int];
   longint register_posted [int];
   int count_slack = 0;
-  bit xat_exact = 0;
   real core_reset_asserted_at = -1.0e9;
-  real core_reset_released_at = -1.0e9;
 
   // slot probe: lane A reads the word of one table write at the edges s - 1, s and s + 1, lane B at s - 1 and s + 1
   bit probe_active = 0;
@@ -821,6 +817,7 @@ module vtu_tb;
   bit ring_checking = 0;
   bit ring_reset_at_edge = 1;
   int release_edges = 2;
+  int core_release_edges = 3;
   int gap_percent = 0;
   bit ring_trace = 0;
 
@@ -888,25 +885,9 @@ module vtu_tb;
   endfunction
 
   function automatic void table_read_answer(int table_number, int word);
-    bit found;
-    found = 0;
-    foreach (ambiguous[i])
-      if (ambiguous[i].table_number == table_number && ambiguous[i].word == word) begin
-        set_read_answer(ambiguous[i].old_data, 0, 1, ambiguous[i].new_data);
-        found = 1;
-      end
-    if (!found) begin
-      if (!model.table_is_known(table_number, word))
-        fail($sformatf("read of %s word %0d, which the bench never wrote", table_name(table_number), word));
-      set_read_answer(model.table_value(table_number, word), 0, 0, 0);
-    end
-  endfunction
-
-  function automatic bit ring_side_sees_core_reset_window();
-    real now;
-    now = $realtime;
-    if (!rst_n) return now - core_reset_asserted_at < 4.0 * ring_period_ns;
-    return now - core_reset_released_at <= 4.0 * ring_period_ns + 1.0;
+    if (!model.table_is_known(table_number, word))
+      fail($sformatf("read of %s word %0d, which the bench never wrote", table_name(table_number), word));
+    set_read_answer(model.table_value(table_number, word), 0, 0, 0);
   endfunction
 
   // statuses that word 0 of a frame for the node may carry
@@ -918,10 +899,10 @@ module vtu_tb;
       allowed[STATUS_ACCEPTED] = 1;
       if (ring_cycle <= busy_until) allowed[STATUS_BUSY] = 1;
     end
-    if (!rst_n && !ring_side_sees_core_reset_window()) begin
+    if (core_release_edges < 3) begin
       for (int i = 0; i < 4; i++) allowed[i] = 0;
       allowed[STATUS_REFUSED] = 1;
-    end else if (ring_side_sees_core_reset_window()) allowed[STATUS_REFUSED] = 1;
+    end
   endfunction
 
   function automatic void readback_candidates();
@@ -1025,7 +1006,7 @@ module vtu_tb;
       bit ambiguous_register;
       ambiguous_register = 0;
       foreach (ambiguous[i])
-        if (ambiguous[i].table_number < 0 && ambiguous[i].address == address) begin
+        if (ambiguous[i].address == address) begin
           set_read_answer(ambiguous[i].old_data, 0, 1, ambiguous[i].new_data);
           ambiguous_register = 1;
         end
@@ -1206,6 +1187,9 @@ module vtu_tb;
     forever begin
       @(posedge ring_clk);
       ring_reset_at_edge = ring_rst_n;
+      // core reset as the ring side sees it
+      if (!rst_n) core_release_edges = 0;
+      else if (core_release_edges < 3) core_release_edges++;
       #1;
       ring_tick();
     end
@@ -1252,42 +1236,33 @@ module vtu_tb;
   // a read, then readback frames until the answer with the read's number comes back
   logic [15:0] last_read_address;
 
+  // cycles from the slot edge to the edge at which each macro takes the access
+  function automatic int macro_delay(int table_number);
+    case (table_number)
+      TABLE_PPT: return 9;
+      TABLE_XAT: return 12;
+      default: return 3 + 2 * table_number;
+    endcase
+  endfunction
+
   // resets
   function automatic void core_reset_asserted();
     core_reset_asserted_at = $realtime;
+    // restart the ring side count here too, because a reset pulse can fall between two ring_clk edges
+    core_release_edges = 0;
     for (int lane = 0; lane < 2; lane++) expected[lane].delete();
     for (int i = 0; i < table_queue.size(); i++)
       if (table_queue[i].slot < 0 || table_queue[i].slot > edges) begin
         table_queue.delete(i);
         i--;
       end
-    // a write whose slot edge has passed completes unless its macro edge is still ahead
-    foreach (slotted[i]) begin
-      longint written;
-      ambiguous_t item;
-      written = slotted[i].slot + 12;
-      // the macro takes the write at its edge from flops loaded one edge before, so a
-      // reset cancels it only when it falls ahead of that earlier edge
-      if (slotted[i].table_number == TABLE_XAT && xat_exact) begin
-        if (edges < written - 1) restore_word(slotted[i]);
-      end else if (edges < slotted[i].slot + 1) restore_word(slotted[i]);
-      else if (edges < written && slotted[i].old_data != slotted[i].new_data) begin
-        item.table_number = slotted[i].table_number;
-        item.word = slotted[i].word;
-        item.address = table_address(slotted[i].table_number, slotted[i].word);
-        item.old_data = slotted[i].old_data;
-        item.new_data = slotted[i].new_data;
-        ambiguous.push_back(item);
-        model.forget_table(item.table_number, item.word);
-      end
-    end
+    // the macro takes a write at its edge from flops loaded one edge before, so a reset
+    // cancels the write only when it falls ahead of that earlier edge
+    foreach (slotted[i])
+      if (edges < slotted[i].slot + macro_delay(slotted[i].table_number) - 1) restore_word(slotted[i]);
     slotted.delete();
     model.core_reset();
-    for (int i = 0; i < ambiguous.size(); i++)
-      if (ambiguous[i].table_number < 0) begin
-        ambiguous.delete(i);
-        i--;
-      end
+    ambiguous.delete();
     count_slack = 0;
     if (read_outstanding && !read_dropping) begin
       readback_t dropped;
@@ -1314,8 +1289,6 @@ module vtu_tb;
       if (table_queue[i].slot < 0) table_queue[i].optional = 1;
     for (int i = 0; i < model.pending.size(); i++) begin
       if (cycle - register_posted[model.pending[i].serial] <= ring_to_cycles(5.0)) begin
-        item.table_number = -1;
-        item.word = 0;
         item.address = model.pending[i].address;
         item.old_data = model.register(item.address, model.pending[i].serial - 1);
         item.new_data = model.pending[i].data & model.register_mask(item.address);
@@ -1504,7 +1477,6 @@ module vtu_tb;
 
     task release_core_reset();
       rst_n = 1;
-      core_reset_released_at = $realtime;
     endtask
 
     task assert_ring_reset();
@@ -1512,29 +1484,23 @@ module vtu_tb;
       ring_reset_asserted();
     endtask
 
-    // reads every ambiguous word and register, and keeps what the block holds
+    // reads every ambiguous register, and keeps what the block holds
     task resolve_ambiguous();
       logic [31:0] value;
       ambiguous_t item;
+      int serial;
       check_write_count();
       while (ambiguous.size() > 0) begin
         item = ambiguous[0];
         ring_read(item.address, value);
         if (value != item.old_data && value != item.new_data)
-          fail($sformatf("word %04h holds %08h, neither the old %08h nor the new %08h", item.address, value,
+          fail($sformatf("register %04h holds %08h, neither the old %08h nor the new %08h", item.address, value,
                          item.old_data, item.new_data));
         void'(ambiguous.pop_front());
-        if (item.table_number >= 0) begin
-          model.write_table(item.table_number, item.word, value);
-          if (item.table_number < 4) master.word[item.table_number][item.word] = value;
-        end
-        else begin
-          int serial;
-          serial = model.post_register(item.address, value);
-          switch_low[serial] = cycle - 2;
-          switch_high[serial] = cycle;
-          model.commit_through(serial);
-        end
+        serial = model.post_register(item.address, value);
+        switch_low[serial] = cycle - 2;
+        switch_high[serial] = cycle;
+        model.commit_through(serial);
       end
     endtask
 
@@ -2563,6 +2529,9 @@ module vtu_tb;
         release_core_reset();
         for (int p = 28; p < 32; p++) saved_default[p] = 0;
         // a frame in the first ring cycles after the release, then the reset values
+        // odd rounds hold word 0 of the first frame back to the third ring_clk edge after the release, which is
+        // the first edge that must accept it
+        if (round % 2 == 1) wait_ring(2);
         ring_read(ADDRESS_WRITE_COUNT, value);
         ring_read(ADDRESS_CONTROL, value);
         ring_read(ADDRESS_PORT_DEFAULT + 16'd29, value);
@@ -2613,7 +2582,7 @@ module vtu_tb;
       end
     endtask
 
-    // every word cut, and others, are whole old or whole new values
+    // every word cut, and others, read back
     task readback_after_cuts();
       logic [31:0] value;
       int t;
@@ -2631,7 +2600,6 @@ module vtu_tb;
     // the XAT write edge, 12 cycles after the slot edge: rst_n asserted more than one cycle before it cancels the write
     task run_reset_cancel();
       setup_tables(0, 64);
-      xat_exact = 1;
       start_traffic(TRAFFIC_RULES, 80, 80);
       cut_table_writes(TABLE_XAT, 160);
       cut_table_writes(TABLE_XAT, 180);
