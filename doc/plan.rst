@@ -97,7 +97,7 @@ The core clock is 13.333 ns, with 0.4 ns setup and 0.05 ns hold uncertainty and 
      - one flop ahead of the port
    * - macro read, falling edge to capture
      - 6.667 - 0.4 - about 0.5 = 5.8 ns
-     - dout wire and at most a bank mux
+     - dout wire and at most a bank mux, an estimate, since the macro's Liberty is typical only
    * - capture register to next level's address
      - 12.9 ns
      - decode, 10-bit add, skip compare, wire of about 540 um between columns
@@ -108,7 +108,7 @@ The core clock is 13.333 ns, with 0.4 ns setup and 0.05 ns hold uncertainty and 
      - 13.333 ns
      - bounded by maximum delay
 
-The macros return read data after the falling edge, so the capture register after each macro has half a period, and clock skew at the macro clock pins comes straight out of it.
+The macros return read data after the falling edge, so the capture register after each macro has half a period, and clock skew at the macro clock pins comes straight out of it. Every slack of a path that starts or ends at a macro is an estimate, because the flow reads the macro's typical Liberty at every corner with the doubled derate.
 
 Floorplan
 ---------
@@ -128,7 +128,7 @@ Clocks
 
 The channel is cut into 16 columns of 173 um, one for each header stage and one for the rewrite registers. A ``buf_16`` at the ``clk`` pin drives the trunk up the column gap and along the channel's centre line to the root at the middle of the core. From there an H-tree of ``clkinv_16`` stages on the centre line (root, halves, quarters) reaches an inverter for each side of every column, 32 in all. Each node drives each child with an inverter of its own. A column inverter drives the clock gates on its side, a head for the free registers there, and the heads of the outer strips whose gap lies in the column. Every branch then has a head, ``buf_16`` branch buffers and one row of leaves. The head of a gated branch is its clock gate (``sdlclkp_4``). The head of a free or strip branch is a ``clkbuf`` whose size is chosen so that its registers' mean arrival is nearest to the gated registers' mean. A branch buffer that would drive over 0.15 pF gets clones, up to six, beside the gate or at the centre of their part. A leaf is a ``clkbuf_8`` with at most 24 sinks within 150 um, and each macro clock pin has a ``clkbuf_4`` of its own. Every register and macro pin therefore sits below the same eight stages, and balance comes from the structure, not from delay stages. The strips are reached only through the gap east of each macro, so their registers and the macros' ``clk1`` pins form one branch for each macro. Skew at the macro pins counts against the half cycle of the falling-edge read.
 
-The budget below is the clock tree stage's estimate at ss on the latest path, with clock wires at 0.233 fF/um, the figure fitted to the extraction of a routed build (about 1.25 times the kit's layer average). Loads include wire.
+The budget below is the clock tree stage's estimate at ss on the latest path, with clock wires at 0.233 fF/um, the figure fitted to the extraction of a routed build (about 1.25 times the kit's layer average). Loads include wire. Beside it stand the stages of the latest sink of the sixth pass's release build (``u_level2/a_capture1[0]``, a strip register under level 2's south bank), read at ss with the final extraction, after the eco stage's balance.
 
 .. list-table::
    :header-rows: 1
@@ -137,49 +137,73 @@ The budget below is the clock tree stage's estimate at ss on the latest path, wi
      - Cell
      - Load (pF)
      - Delay (ns)
+     - Measured load (pF)
+     - Measured delay (ns)
    * - input and port buffer, trunk of 1.2 mm
      - ``buf_16``
      - 0.36
      - 0.60
+     - 0.27
+     - 0.50
    * - root, one inverter for each half
      - ``clkinv_16``
      - 0.24
      - 0.56
+     - 0.27
+     - 0.44
    * - half, one inverter for each quarter
      - ``clkinv_16``
      - 0.16
      - 0.32
+     - 0.16
+     - 0.42
    * - quarter, one inverter for each pair of columns
      - ``clkinv_16``
      - 0.21
      - 0.30
+     - 0.23
+     - 0.31
    * - column side
      - ``clkinv_16``
      - 0.06 to 0.14
      - 0.19 to 0.25
+     - 0.14
+     - 0.27
    * - head: clock gate, or sized ``clkbuf``
      - ``sdlclkp_4``, ``clkbuf_2`` to ``clkbuf_16``
      - 0.03 to 0.12
      - 0.45 to 0.57
+     - 0.27 (``clkbuf_16``)
+     - 0.55
    * - branch buffer
      - ``buf_16``
      - 0.10 to 0.26
      - 0.33 to 0.55
+     - 0.08
+     - 0.45
    * - leaf
      - ``clkbuf_8``
      - 0.04 to 0.14
      - 0.30 to 0.60
-   * - latest sink, estimated
+     - 0.06 (``buf_12``)
+     - 0.28
+   * - latest sink
      -
      -
      - 3.59
+     -
+     - 3.221
+
+The measured latest sink arrives at 3.221 ns and the earliest at 2.684 ns, a skew of 0.537 ns (``scripts/clock_report.tcl`` on that build). The eco stage's balance made 171 resizes, and on the detailed route's extraction, before it, the sinks had spread from 2.387 to 3.345 ns in the fifth pass.
 
 The trunk and the root's two nets carry a rule of twice the width and spacing. The estimate gives a median arrival of 3.13 ns and 99% of the sinks by 3.52 ns. The rewrite registers are latest, since each rewrite gate spreads 342 flops over 290 by 420 um. The earlier shape, a trunk and channel root with the tree builder's balanced trees below a register branch and a gate root, measured 5.18 ns and 0.83 ns in the fourth pass. Consecutive stages of the header delay line stand in neighbouring columns, so their gates share at most a quarter's inverter. Hold at ff with 50 ps uncertainty binds where one flop feeds the next directly, and hold repair covers it. ``ring_clk`` enters through a ``buf_16`` at its south pin, which drives a tree of its own from the tree builder.
 
 Routing and repair
 ------------------
 
-Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route.
+Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route. The diodes and their reroutes break the slew limit on some two-load header nets, so the routed design is extracted again, slew and load are repaired once more, and one more diode round follows. A net that still breaks the antenna rule after that already has a diode, which the repair does not add twice, so each of its gates gets a diode of its own beside it and the net is routed again.
+
+Ahead of that repair the eco stage balances the clock tree on the antenna stage's extraction. Heads, branch buffers and leaves whose sinks arrive more than 0.1 ns from the median at ss are resized towards it, and any tree driver whose sinks see over 0.21 ns of slew at ss, or whose tree loads see over 0.4 ns, steps up in drive. The clock slew limit of 150 ps holds at tt, and the leaves that broke it read 1.6 times their tt slew at ss.
 
 Power
 -----
