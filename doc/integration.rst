@@ -76,16 +76,16 @@ The block's met5 straps run from its west edge to its east edge, and their ends 
    * - Run
      - Power at ss
      - Worst static IR drop at ss
-   * - fifth pass, ``make signoff`` at ``51777be``
-     - 104.6 mW, of which 78.9 mW for the macros (an estimate)
-     - 7.69 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``, 7.6 mV (0.47%) on ``VSS`` at ``u_level3/u_bank1``
+   * - release build of the sixth pass
+     - 104.9 mW, of which 78.9 mW for the macros (an estimate)
+     - 7.7 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``, 7.6 mV (0.48%) on ``VSS`` at ``u_level3/u_bank1``
 
-The figures are the block's own drop from ideal sources at the strap ends. The chip grid's drop at the strap ends adds to it, and the two together must stay within the rail's limit. Under the specification's 3% of 1.60 V (48 mV) and the fifth pass's figure, the chip grid may drop 40.3 mV at the block's edges.
+The figures are the block's own drop from ideal sources at the strap ends. The chip grid's drop at the strap ends adds to it, and the two together must stay within the rail's limit. Under the specification's 3% of 1.60 V (48 mV) and the release build's figure, the chip grid may drop 40.3 mV at the block's edges.
 
 Clocks
 ------
 
-``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the fifth pass's ``make signoff`` at ``51777be``: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
+``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the release build of the sixth pass: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +95,19 @@ Clocks
      - ``clk`` at the 1,269 port registers
      - ``ring_clk`` at its 133 port registers
    * - ss_100C_1v60
-     - 2.685 to 3.231 ns (0.546 ns spread)
-     - mean 2.797 ns, every one within 0.291 ns of it
-     - mean 1.682 ns, within 0.091 ns
+     - 2.684 to 3.221 ns (0.537 ns spread)
+     - mean 2.785 ns, every one within 0.282 ns of it
+     - mean 1.680 ns, within 0.090 ns
    * - tt_025C_1v80
      - not measured
-     - mean 1.620 ns, within 0.200 ns
-     - mean 0.937 ns, within 0.053 ns
+     - mean 1.610 ns, within 0.193 ns
+     - mean 0.935 ns, within 0.053 ns
    * - ff_n40C_1v95
      - not measured
-     - mean 1.104 ns, within 0.129 ns
-     - mean 0.622 ns, within 0.036 ns
+     - mean 1.097 ns, within 0.124 ns
+     - mean 0.620 ns, within 0.035 ns
 
-The clock slew at tt broke its 150 ps limit in that run at 318 clock pins (up to 211 ps), which the eco stage of ``6f65dd9`` addresses; the arrivals above may move by a few tens of picoseconds with it.
+The clock slew at tt is at most 141.3 ps against the 150 ps limit, at a ``ring_clk`` register of the ring node.
 
 The parser's and queue manager's registers should be balanced to the block's mean arrival at ss, not to 3.5 ns. Each timing model carries the shortest and longest clock tree path of ``clk`` and ``ring_clk`` at its corner, which a chip clock tree tool reads as the block's insertion delay. 
 The port budgets are measured from the clock's arrival at the block's reference register, which is the port register nearest the mean arrival. They assume that the register on the other side is clocked at the same time.
@@ -163,12 +163,14 @@ Both resets can be asserted at any time without a clock. Each is released inside
    * - ``ring_rst_n`` alone
      - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core has not yet applied is dropped, lookups go on with the registers and tables as they stand
 
+Note that ``ring_rst_n`` clears the ring side's held request and handshake toggles at once, without a clock, while the core registers that a write reaches are reset by ``rst_n`` only. A ring reset that falls within a ``clk`` cycle of the core's capture of a request could therefore apply a wrong register write (address 0x0000 with data 0, which clears ``ENABLE``), and the table port's hand-off of a table write races in the same way. This was found by reading the RTL and has no test. The ring master should assert ``ring_rst_n`` only while no request is outstanding, or follow it with a core reset and write the registers again.
+
 The tables are not reset and hold unknown words after power-up. After both resets the ring master must write every word of the four trie levels to 0, then the port and protocol table and translation action table words that the rules reach, with XAT word 0 (the no-match action) among them, then the rules, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER``. It sets ``CONTROL.ENABLE`` (bit 0 at address 0x0000) last, and the lanes take windows from then on. After a core reset alone the tables keep their words, so the master writes the registers again and sets ``ENABLE``. A frame refused with status 3 just after ``rst_n`` is released must be sent again. The interface chapter gives the exact rules.
 
 Test
 ----
 
-Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the fifth pass (the scan report of the build that the sign-off run of the README read) chains 0 to 15 hold 783 or 784 flops and chain 16 holds 178.
+Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the release build chains 0 to 15 hold 783 or 784 flops and chain 16 holds 178.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +201,7 @@ Estimates and open items
 
 The SRAM macro has a typical Liberty view only. The flow reads it at every corner with twice the cells' derate (10% against 5%), so every timing figure of a path that starts or ends at a macro is an estimate. The IR figures take 5 mW for each macro, also an estimate. The timing models carry no derate, and none of their paths passes through a macro.
 
-The block is not signed off. The fifth pass's whole sign-off run (``make signoff`` at ``51777be``) met setup (+0.629 ns at ss) and hold (+0.085 ns at ff), the clock insertion delay and skew of the table above, IR drop, routing, LVS and DRC, and missed the clock slew limit at tt on 318 clock pins, the slew limit at ss on 94 signal pins (worst 0.740 ns) and the antenna rule on 2 nets. The README gives the state of the later runs.
+The block is not signed off. The release build's whole sign-off run ended ``SIGNOFF OPEN``. It met setup (+0.642 ns at ss) and hold (+0.084 ns at ff), the clock figures above, IR drop, routing, antennas, LVS and DRC, and left 60 pins over the 0.5 ns slew limit at ss (worst 1.002 ns) and 4 at tt (worst 0.572 ns) open.
 
 The views have these limits:
 
@@ -212,17 +214,17 @@ The views have these limits:
 Checks of the views
 -------------------
 
-The views of the fifth pass's ``make signoff`` at ``51777be`` were loaded as a chip team would load them, each tool on two threads:
+The views of the release build were loaded as a chip team would load them, each tool on two threads:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - OpenROAD, with the kit's tech LEF and cell LEF, the abstract and each corner's timing model and cell Liberty, a top level holding one ``vtu`` with every port taken to a top port, one session for each corner
-     - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; the model's input, output and ring arcs reported
+   * - OpenROAD, with the kit's tech LEF and cell LEF, the SRAM LEF, the abstract and each corner's timing model and cell Liberty, a top level holding one ``vtu`` with every port taken to a top port, one session for each corner
+     - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; 591 setup, 587 hold and 723 clock-to-output arcs at each corner, and the clock tree arcs of ``clk`` (2.556 to 3.068 ns at ss, 1.491 to 1.803 ns at tt, 1.017 to 1.220 ns at ff) and ``ring_clk`` (1.619 to 1.771, 0.899 to 0.988, 0.595 to 0.656 ns)
    * - OpenSTA, with the netlist, each mode's SDC and the ss and ff SPEF
-     - both SDC files read with no error and no other file; setup +0.635 ns at ss and hold +0.087 ns at ff in the functional mode, the flow's +0.635 ns and the sign-off command's +0.085 ns; shift mode +6.621 ns and +0.087 ns; no slew, capacitance or fanout violator
+     - both SDC files read with no message and no other file; setup +0.642 ns at ss and hold +0.083 ns at ff in the functional mode (the flow's +0.642 ns and +0.109 ns), shift mode +6.494 ns and +0.083 ns; 60 slew violators at ss in both modes (worst 1.00 ns, the open item of the README), none at ff, no capacitance violator
    * - KLayout, the GDS
      - one top cell ``vtu`` of the block's size, ten SRAM instances, no 512x32 cell, no empty cell; the abstract's obstruction ends at y 1,860.72 um, as the GDS's last shape does
    * - not run
@@ -233,4 +235,6 @@ What a chip team meets when it loads them:
 * ``out_a_len_delta[1:0]`` and ``out_b_len_delta[1:0]`` have no arcs in the timing models, and ``scan_en`` and ``scan_mode`` have none either, so a chip check lists them as unconstrained.
 * ``rst_n`` and ``ring_rst_n`` have no input delay (see the port budgets above), and OpenSTA's ``check_setup`` lists them.
 * The worst hold path of the functional mode starts at ``scan_in[8]``, since holding ``scan_en`` at 0 by case analysis does not remove the scan input's hold check.
-* 3,274 drivers have no parasitics in the SPEF. None drives a load: 2,770 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 392 ``buf_4`` cells in the header delay lines on unread input window bits.
+* With propagated clocks the model's input hold requirements reach 2.03 ns at ss (``scan_in[8]``), so a top level with zero minimum input delay shows hold misses of 2.03, 1.21 and 0.84 ns at ss, tt and ff. The ports rest on the parser and queue manager being clocked at the block's mean arrival (see the port budgets above). With ideal clocks the tool takes the model's clock tree delay off the arcs.
+* Timed with the kit's own SRAM Liberty in place of the kit view, 160 more pins (``addr0`` and ``addr1``, up to 0.45 ns) break that Liberty's 0.04 ns limit.
+* 3,274 drivers have no parasitics in the SPEF. None drives a load: 2,771 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 396 ``buf_4`` cells in the header delay lines on unread input window bits.

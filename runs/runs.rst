@@ -286,3 +286,13 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers, DRC and LVS clean
      - 0.719
      - Fifth pass: a clock tree of another shape
+   * - sixth pass, release build from an empty ``build/``
+     - ``b3cfe44``
+     - ``make signoff``: SIGNOFF OPEN, 28 passed, open electrical (60 slew pins at ss, worst 1.002 ns); clock slew at tt 141.3 ps, antennas 0, clock insertion 3.221 ns, skew 0.537 ns
+     - +0.642
+     - 0.000
+     - +0.084 (ff)
+     - 287 gcells
+     - 0 router markers, DRC and LVS clean
+     - 0.720
+     - Sixth pass: the release build
