@@ -93,7 +93,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.hash | $(FLOW)/floorplan.odb
 	$(call run_openroad,flow/pdn.tcl,pdn)
 
 $(FLOW)/gpl.hash: $(FLOW)/pdn.hash FORCE
-	$(call stamp,$< flow/place.tcl $(SDC))
+	$(call stamp,$< flow/common.tcl flow/place.tcl $(SDC))
 
 $(FLOW)/gpl.odb: export PLACE_STEPS = global
 $(FLOW)/gpl.odb: $(FLOW)/gpl.hash | $(FLOW)/pdn.odb

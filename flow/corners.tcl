@@ -1,6 +1,7 @@
 set kit build/kit
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+source flow/common.tcl
 
 # corners
 # The macro ships a typical view only, which both corners read. The
@@ -64,25 +65,4 @@ proc extract_corners {prefix} {
         write_spef ${prefix}_$corner.spef
         read_spef -corner $corner ${prefix}_$corner.spef
     }
-}
-
-# timing summary
-proc report_corners {title path} {
-    sta::redirect_file_begin $path
-    sta::report_line $title
-    foreach corner {ss ff} {
-        foreach {check delay} {setup max hold min} {
-            set slack [sta::worst_slack_scene [sta::find_scene $corner] $delay]
-            set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
-            sta::report_line [format "%-3s %-5s worst %8.3f ns tns %10.3f ns" $corner $check \
-                [sta::time_sta_ui $slack] [sta::time_sta_ui $total]]
-        }
-    }
-    report_design_area
-    report_checks -path_delay max -scenes ss -group_path_count 20 -format end
-    report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout capacitance slew}
-    report_checks -path_delay min -scenes ff -group_path_count 20 -format end
-    report_checks -path_delay min -scenes ff -group_path_count 3 -fields {fanout capacitance slew}
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    sta::redirect_file_end
 }

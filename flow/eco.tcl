@@ -10,32 +10,7 @@ set block [ord::get_db_block]
 
 source flow/routing.tcl
 
-# The antenna stage's first detailed route stopped on three pins without
-# access points at once (DRT-1231), so each attempt here takes the wires off
-# every such pin's net, not only the first. Each route stops after 30
-# passes: in the fourth and fifth passes every route that had markers left at
-# its 20th pass still had them at its 64th, and each late pass took minutes.
-proc route_until_clean {report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} { return }
-        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]
-        if {![llength $pins]} { error $message }
-        set unrouted {}
-        foreach {match inst_name term_name} $pins {
-            set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-            if {[dict exists $unrouted [$net getName]]} continue
-            if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
-            odb::dbWire_destroy [$net getWire]
-            dict set unrouted [$net getName] 1
-            puts "eco: $inst_name/$term_name has no access point, [$net getName] loses its wires"
-        }
-    }
-    error "the detailed router stopped eight times on pins without access points"
-}
+set route_passes 30
 
 # extracted wires of the routed database
 foreach corner {ss ff} { read_spef -corner $corner $out/antenna_$corner.spef }
@@ -315,31 +290,12 @@ foreach line [split $report \n] {
 puts "eco: $markers markers left by the antenna stage, [dict size $unrouted] nets unrouted in all"
 
 # reset nets
-# Each stop on a pin without an access point (DRT-1231) in the antenna and
-# eco stages was on the RESET_B pin of an sdfrbp flop whose net kept its
-# wires. The router keeps the partial routes of a stopped run in the session,
-# and the next run never rips them up: in the fourth pass 11,536 markers
-# stayed from the ninth pass to the 64th, and in the fifth, with the reset
-# nets left routed, two stops left 14,102 markers through all 64 passes. The
-# reset nets (about 100 nets, 2,200 pins) therefore lose their wires here,
-# ahead of the global route, so that the router builds them new. The antenna
-# stage did the same after a global route of two rounds, and three of them
-# came back straight across level 2's bank 1 with 371 markers; in the route
-# stage, whose global route ran ten rounds, they ran through the gap beside
-# it. The global route here takes ten rounds.
-set reset_nets 0
-foreach inst [$block getInsts] {
-    foreach name {RESET_B SET_B} {
-        set iterm [$inst findITerm $name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        dict set unrouted [$net getName] 1
-        incr reset_nets
-    }
-}
-puts "eco: $reset_nets reset nets unrouted, [dict size $unrouted] nets unrouted in all"
+# The global route here takes ten rounds. After two rounds in the antenna
+# stage, three reset nets came back straight across level 2's bank 1 with
+# 371 markers.
+set reset_nets [unroute_reset_nets]
+foreach name $reset_nets { dict set unrouted $name 1 }
+puts "eco: [llength $reset_nets] reset nets unrouted, [dict size $unrouted] nets unrouted in all"
 global_route -congestion_iterations 10 -allow_congestion
 # parasitics for repair
 # Repair changes nets, and with no estimate to fall back on it read each

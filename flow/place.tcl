@@ -14,6 +14,7 @@ read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $kit/sram/lib/*.lib] { read_liberty $lib }
 source $kit/sky130hd/setRC.tcl
 set block [ord::get_db_block]
+source flow/common.tcl
 
 # The kit's probe cells carry metal on every layer and the low-power cells
 # need a second supply.
@@ -307,21 +308,6 @@ global_connect
 load_constraints
 
 # electrical repair
-# The test inputs are held by case analysis, and repair_design passes over
-# held nets. They are freed while it runs, so that scan_en and scan_mode are
-# buffered for the modes in which they switch. Each net that repair_design
-# mends starts a threaded delay update, and with eight threads the hand-offs
-# took over half an hour. One thread takes five minutes, with the same result
-# on every run.
-proc repair_electrical {} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    set_thread_count 1
-    repair_design -slew_margin 5 -cap_margin 5
-    set_thread_count 8
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
-
 repair_electrical
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO

@@ -4,6 +4,7 @@ set kit build/kit
 set out build/flow
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+source flow/common.tcl
 set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "flow"}]
 
 if {$mode eq "flow"} {
@@ -78,46 +79,16 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 read_sdc constraints/vtu_[expr {$mode eq "flow" ? "func" : $mode}].sdc
 estimate_parasitics -placement
 
-proc report_mode {name path} {
-    sta::redirect_file_begin $path
-    sta::report_line "mode $name"
-    foreach corner {ss ff} {
-        foreach {check delay} {setup max hold min} {
-            set slack [sta::worst_slack_scene [sta::find_scene $corner] $delay]
-            set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $delay]
-            sta::report_line [format "%-3s %-5s worst %8.3f ns tns %10.3f ns" $corner $check \
-                [sta::time_sta_ui $slack] [sta::time_sta_ui $total]]
-        }
-    }
-    report_design_area
-    report_checks -path_delay max -scenes ss -group_path_count 20 -format end
-    report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout capacitance slew}
-    report_checks -path_delay min -scenes ff -group_path_count 20 -format end
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    sta::redirect_file_end
-}
-
 if {$mode ne "flow"} {
-    report_mode $mode $out/repair_$mode.rpt
+    report_corners "mode $mode" $out/repair_$mode.rpt
     puts [exec head -5 $out/repair_$mode.rpt]
     exit
 }
 
-report_mode "func before repair" $out/repair_before.rpt
+report_corners "func before repair" $out/repair_before.rpt
 puts [exec head -5 $out/repair_before.rpt]
 
 # repair
-# As in placement, repair_design sees the test inputs free and runs on one
-# thread, because the threaded delay update stalls on small edits.
-proc repair_electrical {} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-    set_thread_count 1
-    repair_design -slew_margin 5 -cap_margin 5
-    set_thread_count 8
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
-
 repair_electrical
 set_thread_count 1
 repair_timing -setup -repair_tns 100
@@ -129,7 +100,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_mode func $out/repair.rpt
+report_corners "mode func" $out/repair.rpt
 puts [exec head -5 $out/repair.rpt]
 write_db $out/repair.odb
 

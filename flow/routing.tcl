@@ -24,24 +24,51 @@ proc antenna_count {} {
     return $count
 }
 
-# The router works again only where nets lost their wires. It can stop on
-# a pin that has lost its access point to a new neighbour (DRT-1231), on a
-# net that repair did not touch. That net loses its wires too, and the
-# router starts again.
+# detailed route
+# The router can stop on pins that lost their access point to a new
+# neighbour (DRT-1231), on nets that repair did not touch. Those nets lose
+# their wires and the router starts again. Late passes took minutes each and
+# left the same markers, so each stage sets its own pass limit.
 proc route_until_clean {report} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter $::route_passes -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} { return }
-        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name term_name]} { error $message }
-        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-        if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: $inst_name/$term_name has no access point, [$net getName] loses its wires"
+        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]
+        if {![llength $pins]} { error $message }
+        set unrouted {}
+        foreach {match inst_name term_name} $pins {
+            set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+            if {[dict exists $unrouted [$net getName]]} continue
+            if {[$net getWire] eq "NULL"} { error "$inst_name/$term_name has no access point and its net has no wires" }
+            odb::dbWire_destroy [$net getWire]
+            dict set unrouted [$net getName] 1
+            puts "route: $inst_name/$term_name has no access point, [$net getName] loses its wires"
+        }
     }
-    error "the detailed router stopped six times on pins without access points"
+    error "the detailed router stopped eight times on pins without access points"
+}
+
+# reset nets
+# Every stop on a pin without an access point was on the RESET_B pin of an
+# sdfrbp flop whose net kept its wires, and the router never rips up the
+# partial routes of a stopped run. The reset nets therefore lose their wires
+# ahead of a global route, and the router builds them new.
+proc unroute_reset_nets {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach name {RESET_B SET_B} {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend names [$net getName]
+        }
+    }
+    return $names
 }
 
 # Each round puts diodes on the nets that break the rule, and the detailed
