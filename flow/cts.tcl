@@ -59,8 +59,6 @@ set core [$block getCoreArea]
 set channel_y [expr {($south_top + $north_bottom) / 2}]
 
 # macro clock pins off the net
-# Each macro clock pin gets a leaf of its own below its column's region or
-# its strip, at the depth of the registers.
 set port_buffer [port_buffer clk]
 set clock_net [output_net $port_buffer]
 set macro_pins {}
@@ -74,22 +72,14 @@ foreach inst $macros {
 }
 
 # trunk
-# clk enters at the column gap nearest the middle of the south edge. The port
-# buffer drives the trunk up the gap and along the channel's centre line to
-# the root at the middle of the core.
 $port_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set pin_x [expr {([[[$block findBTerm clk] getBBox] xMin] + [[[$block findBTerm clk] getBBox] xMax]) / 2.0 / $dbu}]
 place_at $port_buffer [expr {$pin_x - 5}] [expr {[$core yMin] / double($dbu)}]
 
 # ring_clk port buffer
-# The placer left it beside the ring node in the channel, and the port net
-# up from the south edge carried 431 fF. It now stands at its pin, in the
-# strip below the south row, and the ring tree is built from there. It is a
-# buf_16, since the tree builder skips a net driven by one of its own clock
-# buffers (CTS-0105), which left 230 ring_clk pins on one net at 1.76 ns.
-# The lane A capture registers fill the strip, and legalization moved the
-# wider buffer 570 um away, to the column gap at the channel. It now takes
-# the nearest free stretch of row.
+# The ring_clk port buffer is a buf_16 at its pin, because the tree builder
+# skips a net driven by its own clock buffer (CTS-0105). The strip is full,
+# so it takes the nearest free stretch of row.
 proc free_spot {master x y skip} {
     set width [$master getWidth]
     set target_x [expr {round($x * $::dbu)}]
@@ -157,15 +147,10 @@ foreach iterm [$clock_net getITerms] {
 puts "clk sinks: [llength $gates] clock gates, [llength $free_pins] free registers, [llength $macro_pins] macro pins"
 
 # tree shape
-# The channel is cut into 16 columns, one for each header stage and one for
-# the rewrite registers. An H-tree of clkinv_16 stages on the channel's
-# centre line (root, halves, quarters) reaches an inverter for each side of
-# every column. Each of these drives the clock gates on its side, a head for
-# the free registers there, and the heads of the strips whose gap lies in the
-# column. Every branch then has a head (the gate itself, or a clkbuf sized to
-# match it), buf_16 branch buffers and one row of leaves, so gated and free
-# registers and the macro clock pins sit at the same depth. A node drives
-# each child with an inverter of its own, which keeps each net near 0.2 pF.
+# 16 columns, one for each header stage and one for the rewrite registers.
+# Gated and free registers and macro pins sit at the same depth below a
+# clkinv_16 H-tree, and a node gives each child an inverter to keep nets near
+# 0.2 pF.
 set columns 16
 set core_left [expr {[$core xMin] / double($dbu)}]
 set column_width [expr {[$core dx] / double($dbu) / $columns}]
@@ -191,10 +176,8 @@ proc centroid {points} {
 }
 
 # groups of sinks below the column drivers
-# A group is keyed by column and side. The outer strips are reached only
-# through the gap to the east of each macro, so their registers and the
-# macros' clk1 pins form a group for each macro, fed from the column that
-# holds its gap.
+# The outer strips are reached only through the gap east of each macro, so
+# each macro's strip registers and clk1 pin form a group of their own.
 set north_top 0
 set south_bottom 1e9
 foreach inst $macros {
@@ -263,9 +246,7 @@ foreach iterm [concat $free_pins $macro_pins] {
 }
 
 # leaves
-# A branch's sinks are halved along their wider spread until each part holds
-# at most 24 pins within 150 um (width plus height), and each part gets a
-# clkbuf_8 at its centre. A macro clock pin gets a clkbuf_4 of its own.
+# split to 24 pins within 150 um, a clkbuf_8 each
 set leaf_size 24
 set leaf_spread 150.0
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
@@ -298,8 +279,8 @@ proc add_leaves {net points} {
     }
 }
 
-# A region with few registers would be clocked early by a lightly loaded
-# buffer, so it joins the nearest larger region on its side.
+# A small region would be clocked early by a light buffer, so it joins the
+# nearest larger region on its side.
 set small_group 16
 dict for {key points} $groups {
     lassign $key kind side column
@@ -317,10 +298,6 @@ dict for {key points} $groups {
 }
 
 # branches
-# Each gate keeps its place, with its branch buffer beside it. A region's
-# head and branch buffer stand at the centre of its free registers. A strip's
-# head stands at the channel end of its gap and its branch buffer at the
-# centre of the strip's registers.
 set gate_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set branches {}
 set gate_buffers {}
@@ -371,8 +348,7 @@ dict for {key points} $groups {
 }
 
 # upper tree
-# node NAME X Y CHILDREN: an inverter for each child at X Y, each driving the
-# input pins that the child lists
+# node NAME X Y CHILDREN
 proc node {name x y inputs} {
     set drivers {}
     set count 0
@@ -402,7 +378,7 @@ for {set column 0} {$column < $columns} {incr column} {
     lappend column_inputs $inputs
 }
 
-# quarters drive two pairs of columns, halves two quarters, the root two halves
+# quarters, halves and root
 set quarter_inputs {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
     set first [expr {4 * $quarter}]
@@ -423,10 +399,8 @@ set root_nets {}
 foreach iterm $root_inputs { lappend root_nets [output_net [$iterm getInst]] }
 
 # heavy branches
-# A branch driver whose leaves load it over 0.15 pF gets clones, up to six,
-# each driving a part of its leaves, so that every branch keeps its depth.
-# A gate's clones stand beside it, since the gate is weak, and a region's at
-# the centre of their part.
+# Drivers loaded over 0.15 pF get up to six clones, so every branch keeps its
+# depth. A gate's clones stand beside it, since the gate is weak.
 proc parts_of {points parts} {
     if {$parts <= 1 || [llength $points] < 2} { return [list $points] }
     set xs [lsort -real [lmap point $points {lindex $point 1}]]
@@ -515,8 +489,7 @@ proc mean {values} {
 }
 
 # branch balance
-# A region or strip head is sized so that its registers' mean arrival is
-# nearest to the gated registers' mean.
+# head sized to the gated mean arrival
 sta::worst_slack_cmd max
 set gated {}
 foreach gate $gates { lappend gated {*}[leaf_arrivals [[$gate findITerm GCLK] getNet]] }
@@ -549,9 +522,7 @@ puts [format "clk sinks %d: earliest %.3f, median %.3f, latest %.3f ns (estimate
     [lindex $sorted 0] [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
 
 # gates of consecutive stages
-# Consecutive header stages stand in neighbouring columns, so their gates
-# share at most a quarter's inverter. The skew between them is reported
-# (estimated at ss), and hold repair covers the rest.
+# skew between neighbouring stage gates
 proc gate_driver {gate} {
     foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -606,9 +577,8 @@ report_corners "func after the tree" $out/cts_before.rpt
 puts [exec head -5 $out/cts_before.rpt]
 
 # timing repair
-# Hold is repaired with the test inputs free, so that the shift paths from
-# each flop's Q to the next flop's SCD are fixed with the functional ones. The
-# margin covers the step from estimated to extracted wires.
+# Hold is repaired with the test inputs free, so that shift paths from Q to
+# the next SCD are fixed too. The margin covers extracted wires.
 set_thread_count 1
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -621,11 +591,9 @@ detailed_placement
 check_placement -verbose
 
 # trunk wiring rule
-# The trunk and the root's two nets are routed at double width and spacing on
-# met3 and met4. The rule is given after repair, because repair on nets that
-# carry a rule stops (ODB-0445). In the fourth pass the rule on 203 tree nets
-# made the global router drop it net by net, restarting its overflow loop
-# each time (GRT-0273), so it stays on these three.
+# Only the trunk and the root's two nets get double width and spacing. The
+# rule goes on after repair, which stops on such nets (ODB-0445), and on more
+# tree nets the global router drops it net by net (GRT-0273).
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
 foreach net [concat [list $clock_net] $root_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]

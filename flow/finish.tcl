@@ -15,8 +15,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # supply feed points
-# Supply enters at the met5 strap ends on the west and east edges, which the
-# grid stage made the pins of VDD and VSS. Each pin's centre is one source.
+# one source at the centre of each VDD and VSS pin
 set sources [open $out/power_sources.toml w]
 puts $sources {[power]}
 foreach name {VDD VSS} {

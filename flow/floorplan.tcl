@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 10} { error "expected ten $sram instances, found [llength $macros]" }
 
-# The outline was fixed at RTL freeze (the plan, "Floorplan"): a 3:2 core at
-# 45% of the frozen netlist's cells and macros. Later netlists keep it.
+# The core keeps the size set at RTL freeze, 3:2 at 45% utilization, for
+# every later netlist.
 set site_width 0.46
 set row_height 2.72
 set core_space_x 10.12
@@ -48,11 +48,8 @@ source $kit/sky130hd/make_tracks.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # macros
-# Two rows of five columns in data-flow order. Bank 0 and the PPT stand in the
-# north row (R0), bank 1 and the XAT in the south row (MX), so that port 0 of
-# every macro faces the central channel and port 1 faces the outer strip. Each
-# column also names the registers that capture lane A's read data (dout1) of
-# its north and south macro.
+# Bank 0 and the PPT go north (R0), bank 1 and the XAT south (MX), so that
+# port 0 of every macro faces the channel and port 1 the outer strip.
 set columns {
     {u_level1/u_bank0 u_level1/u_bank1 u_level1/a_capture0* u_level1/a_capture1*}
     {u_level2/u_bank0 u_level2/u_bank1 u_level2/a_capture0* u_level2/a_capture1*}
@@ -82,8 +79,8 @@ set core_top [expr {$core_space_y + $core_height}]
 set margin [expr {($core_width - $row_width) / 2}]
 if {$margin < 20} { error "core is [format %.1f $core_width] um wide, too narrow for the macro rows" }
 
-# SRAM top edges 0.8 um above a multiple of 6.9 um keep the macro pins on the
-# routing tracks. Other offsets overflowed in global routing.
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um to keep the macro pins
+# on the routing tracks. Other offsets overflow global routing.
 proc track_top {limit direction} {
     set k [expr {$direction eq "down" ? floor(($limit - 0.8) / 6.9) : ceil(($limit - 0.8) / 6.9)}]
     return [expr {6.9 * $k + 0.8}]
@@ -108,8 +105,8 @@ foreach inst $macros { $inst setPlacementStatus FIRM }
 # rows and keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The placer floods the gaps between columns and global routing then overflows
-# at their mouths. Soft blockages keep the first placement out of them.
+# Soft blockages keep the first placement out of the column gaps, whose
+# mouths otherwise overflow in global routing.
 foreach left [lrange $placed 0 end-1] {
     set gap_left [expr {round(($left + $macro_width) * $dbu)}]
     set gap_right [expr {round(($left + $macro_width + $column_gap) * $dbu)}]
@@ -121,9 +118,9 @@ foreach left [lrange $placed 0 end-1] {
 }
 
 # lane A capture registers
-# dout1 may drive only 27.6 fF, so the registers that capture it start in the
-# outer strip, in bit order over the macro's dout1 pins, four rows deep. They
-# are held there through global placement and legalized with the other cells.
+# dout1 drives only 27.6 fF, so its registers start in the outer strip, four
+# rows deep in bit order under the pins, and stay there through global
+# placement.
 proc place_captures {macro pattern strip_y} {
     set registers {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -160,9 +157,7 @@ foreach column $columns {
 }
 
 # pins
-# Each order file lists ports or whole buses, one a line, most significant bit
-# first: the west and east edges from north to south, the south edge from west
-# to east.
+# order files run msb first, north to south and west to east
 proc read_order {path} {
     set ports {}
     set channel [open $path r]
@@ -214,7 +209,7 @@ foreach {edge layer} {west met3 east met3 south met2} {
         dict set assigned $port $edge
     }
     if {$edge eq "south"} {
-        # clk enters at the column gap nearest the middle, the other pins on either side
+        # clk at the column gap nearest the middle
         set clock_x [expr {$die_width / 2}]
         set nearest $die_width
         foreach left [lrange $placed 0 end-1] {
@@ -233,9 +228,9 @@ foreach {edge layer} {west met3 east met3 south met2} {
                 -pin_size {0.28 1.0} -force_to_die_boundary
         }
     } else {
-        # The header pins stay within the channel's height. Spread over the
-        # whole edge, the pins beside the macro rows reached the channel only
-        # through the 67 um east margin, and global routing overflowed there.
+        # Keep the header pins within the channel's height. Spread along the
+        # whole edge, they reach the channel only through the 67 um east margin,
+        # which overflows.
         set x [expr {$edge eq "west" ? 0 : $die_width}]
         set spots [spread $ports [expr {$north_y - $halo}] [expr {$south_top + $halo}]]
         foreach port $ports spot $spots {

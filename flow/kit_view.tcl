@@ -31,8 +31,8 @@ file copy $platform $out/sky130hd
 file mkdir $out/sram/lef $out/sram/gds $out/sram/lib
 file copy $sram/gds/$macro.gds $out/sram/gds/$macro.gds
 
-# The macro's LEF states no gate area, so check_antennas passes nets that break
-# the rule in the GDS. Give every input pin 0.06 um2 so that repair protects it.
+# The macro LEF has no gate area, so check_antennas passes nets that fail in
+# the GDS. Every input pin gets 0.06 um2 so that repair protects it.
 set lef {}
 set pin ""
 set added 0
@@ -48,8 +48,8 @@ foreach line [split [read_text $sram/lef/$macro.lef] \n] {
 if {$added != 57} { error "expected 57 input pins in $macro.lef, found $added" }
 write_text $out/sram/lef/$macro.lef [join $lef \n]
 
-# The 0.04 ns limit on addr0, addr1 and wmask0 stops repair_design at the slow
-# corner. The constraints set the pins' limit instead.
+# The lib's 0.04 ns limit on addr0, addr1 and wmask0 stalls repair_design at ss,
+# so it is removed and the constraints set the limit.
 set lib {}
 set bus ""
 set removed 0

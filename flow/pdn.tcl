@@ -18,16 +18,14 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # macros
-# The met5 straps cross every macro and land on the met4 verticals of its
-# supply ring (vccd1 and vssd1) on both sides.
+# met5 straps land on each macro ring's met4 verticals
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells sky130_sram_1kbyte_1rw1r_32x256_8 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen -dont_add_pins
 
-# Supply enters where the chip grid meets the met5 strap ends on the west and
-# east edges, so only those ends become pins.
+# Only the met5 strap ends on the west and east edges become supply pins.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]

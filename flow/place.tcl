@@ -16,14 +16,13 @@ source $kit/sky130hd/setRC.tcl
 set block [ord::get_db_block]
 source flow/common.tcl
 
-# The kit's probe cells carry metal on every layer and the low-power cells
-# need a second supply.
+# no probe or lpflow cells
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 proc load_constraints {} {
     set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/vtu_func.sdc"}]
 
-    # Unmatched names in the constraints are errors here, so that CI fails on them.
+    # unmatched names fail CI
     set log [open build/flow/sdc_check.log w]
     sta::redirect_string_begin
     read_sdc $sdc
@@ -38,8 +37,8 @@ proc load_constraints {} {
 
 if {$steps eq "global"} {
     # taps
-    # The lane A capture registers that the floorplan placed would keep taps out
-    # of their rows, so they are lifted while the taps go in.
+    # Capture registers held by the floorplan would keep taps out of their rows,
+    # so they are lifted meanwhile.
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
@@ -73,8 +72,7 @@ if {$steps eq "global"} {
     }
 
     # scan flops
-    # The flops take their scan twins. The clock gates are sdlclkp cells from
-    # the netlist, with SCE already on scan_en, and are left as they are.
+    # The sdlclkp clock gates already have SCE on scan_en and are left alone.
     scan_replace
     set scan_en [$block findNet scan_en]
     set swapped 0
@@ -82,7 +80,7 @@ if {$steps eq "global"} {
         set enable [$inst findITerm SCE]
         if {$enable eq "NULL" || [string match *sdlclkp* [[$inst getMaster] getName]]} continue
         $enable connect $scan_en
-        # Each flop shifts its own output until the chains are stitched.
+        # self loop until stitching
         set output [$inst findITerm Q]
         set net [$output getNet]
         if {$net eq "NULL"} {
@@ -112,20 +110,10 @@ if {$steps eq "global"} {
     if {[string trim $findings] ne ""} { error "check_setup found unconstrained or unclocked timing points" }
 
     # header stage boxes
-    # Left to the placer, the 275 to 290 flops behind one header stage gate
-    # spread over up to 1.0 x 0.8 mm, since the delay line's bits hang only on
-    # each other, and the gate then needed three or four tree levels below it
-    # (5.25 ns latest arrival and 1.35 ns skew at ss). Each stage's gate and
-    # flops are packed into a box of their own, filled to 55%, in one band for
-    # each lane along the channel: lane A in the north half, lane B in the
-    # south half, 60 um clear of the macros' channel-side pins. The stages
-    # follow the data from west to east, and the last pitch is left to the
-    # rewrite and output registers. Every stage passes 275 nets east through
-    # its band, and met3 is the only free horizontal layer, so the band spans
-    # its half of the channel. At 40 and 72 rows, global routing overflowed
-    # in the bands by 13,000 and 10,800. Fences (dbRegion) stopped the placer with
-    # GPL-0305, so the boxes are filled after global placement, and
-    # legalization moves the other cells out of them.
+    # Left to the placer, a stage's 275 to 290 flops spread up to 1.0 x 0.8 mm,
+    # so each stage gets a box at 55%, lane A north and lane B south, 60 um
+    # clear of the macro pins. Boxes are filled after global placement, since
+    # fences (dbRegion) stop the placer with GPL-0305.
     proc stage_boxes {} {
         set block [ord::get_db_block]
         set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -185,9 +173,7 @@ if {$steps eq "global"} {
         return $boxes
     }
 
-    # Each box is filled in columns of one cell a row, the members taken in
-    # the order of their placed height, so that a bit keeps its side of the
-    # box towards the logic that reads it.
+    # fill in columns by placed height
     proc pack_stages {boxes} {
         set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
         set row [expr {round(2.72 * $dbu)}]
@@ -216,10 +202,8 @@ if {$steps eq "global"} {
     }
 
     # global placement
-    # The root's entry muxes overflowed global routing around them by 13,000
-    # at a density of 0.5, also with routability-driven spreading, since met1
-    # gives the router little horizontal room beside the cells' pins. The
-    # cells take 17% of the free core, so a density of 0.3 costs little wire.
+    # A density of 0.3 keeps the root's entry muxes from overflowing met1. The
+    # cells take 17% of the free core, so it costs little wire.
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_placement -density 0.3 -pad_left 1 -pad_right 1 -routability_driven
 
@@ -227,11 +211,6 @@ if {$steps eq "global"} {
     pack_stages $boxes
 
     # second global placement around the boxes
-    # The first placement drew every register that talks to the delay line
-    # towards stage flops that the boxes then moved: the key builder's
-    # protocol registers stood 1.3 mm east of their matcher logic and level
-    # 3's lane A capture path took six wire buffers. The other cells are placed
-    # again with the boxes held.
     foreach box $boxes {
         foreach inst [lindex $box end] { $inst setPlacementStatus FIRM }
     }
@@ -240,7 +219,7 @@ if {$steps eq "global"} {
         foreach inst [lindex $box end] { $inst setPlacementStatus PLACED }
     }
 
-    # release the lane A capture registers that the floorplan held in the strips
+    # release capture registers
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
     }
@@ -256,10 +235,8 @@ if {$steps eq "global"} {
 }
 
 # high-fanout nets
-# The nets to every scan flop and to every register under the core reset stall
-# repair_design, and it strings the reset through the die as one chain of
-# buffers (12 ns at ss). Their loads are split by place first, one buffer for
-# each 250 um square, and repair sizes the rest.
+# The scan enable and core reset nets stall repair_design, so their loads are
+# split by place first, one buf_8 for each 250 um square.
 proc split_by_place {net} {
     set block [ord::get_db_block]
     set bin [expr {250 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
@@ -300,8 +277,8 @@ foreach net [$block getNets] {
 }
 foreach net $spread_nets { split_by_place $net }
 
-# Ports are buffered before the constraints are read, because buffer_ports
-# passes over the inputs that case analysis holds (scan_en, scan_mode).
+# buffer_ports skips inputs under case analysis, so it runs before the
+# constraints are read.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
 global_connect
 
@@ -313,8 +290,8 @@ repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO
 
 # legalization
-# Repeaters that repair_design drops over a macro land up to 200 um away, so
-# the nets are mended once more after the first legalization.
+# Repeaters dropped over a macro land up to 200 um away, so repair runs again
+# after the first legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 repair_electrical

@@ -14,8 +14,8 @@ if {$mode eq "flow"} {
 }
 
 # corners
-# The macro ships a typical view only, which both corners read. The
-# constraints derate it twice as much as the cells.
+# Both corners read the macro's only view, typical. The constraints derate it
+# twice as much as the cells.
 define_corners ss ff
 read_liberty -corner ss $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner ff $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -25,9 +25,8 @@ foreach lib [glob $kit/sram/lib/*.lib] {
 }
 
 # wire parasitics
-# The kit's per-layer figures are nominal. Each corner scales them by the ratio
-# of the extraction rules that sign-off uses (max RC at ss, min RC at ff) to the
-# nominal rules, taken for an isolated wire over the substrate.
+# The kit's layer figures are nominal, so each corner scales them by the
+# sign-off rule ratio (max RC at ss, min RC at ff) for an isolated wire.
 proc rule_figures {path} {
     set channel [open $path r]
     set lines [split [read $channel] \n]
@@ -105,6 +104,6 @@ puts [exec head -5 $out/repair.rpt]
 write_db $out/repair.odb
 
 # picture
-# Cells are too small to draw at this width, so the placement density is shown.
+# density map, cells too small to draw
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} $out/place.png

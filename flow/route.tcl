@@ -1,4 +1,4 @@
-# The detailed router has the machine to itself, so it takes 14 threads.
+# whole machine for the detailed router
 set_thread_count 14
 
 set out build/flow
@@ -14,11 +14,9 @@ source flow/routing.tcl
 
 if {$steps eq "global"} {
     file delete -force $out/grt_congestion.rpt
-    # Placed once, the root's register file left about 1,000 gcells over
-    # capacity after five rounds, and each later round took two minutes while
-    # the count fell slowly. Ten rounds are run, and a remainder of up to 1,500
-    # gcells goes to the detailed router, which detours around it. The count
-    # is reported.
+    # The root's register file settles near 1,000 overflowing gcells and each
+    # later round is slow, so up to 1,500 are left for the detailed router to
+    # detour around.
     global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $out/grt_congestion.rpt -verbose
 
@@ -39,15 +37,9 @@ if {$steps eq "global"} {
     puts [exec head -5 $out/grt_before.rpt]
 
     # repair on global routes
-    # On an earlier routed database extraction found 788 nets over 0.15 pF,
-    # and the placement estimate saw 61 of them, since the router detours long
-    # nets around the macros. The global routes show them, so slew and load
-    # are repaired here with 20% margins, on one thread as in placement, and
-    # the design is routed again afterwards. Repair on global-route
-    # parasitics routes each net it changes again around the root's
-    # congestion, and had reported no progress after 15 minutes, so the
-    # global routes' estimate is read over placement estimates, and a
-    # changed net is estimated from its placement.
+    # Long nets detour around the macros, so only the global routes show most of
+    # their slew and load. Reading them over placement estimates avoids
+    # rerouting every changed net, which stalls around the root's congestion.
     estimate_parasitics -placement
     foreach corner {ss ff} { read_spef -corner $corner $out/grt_estimate_$corner.spef }
     set_thread_count 1
@@ -64,14 +56,12 @@ if {$steps eq "global"} {
     }
     set_thread_count 14
     detailed_placement
-    # without a report file, global_route writes its congestion report
-    # under a garbage name in the working folder
+    # without a report file the congestion report lands under a garbage name
     global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $out/grt_repair_congestion.rpt
 
-    # Antennas are repaired after detailed routing. Here the diodes' nets are
-    # routed again by the global router's maze stage around the root's
-    # remaining overflow, and its first round had not ended after 15 minutes.
+    # Diodes wait for detailed routing, since rerouting their nets here stalls
+    # in the maze stage around the root's overflow.
     global_connect
     check_placement -verbose
 
@@ -83,14 +73,14 @@ if {$steps eq "global"} {
 }
 
 # detailed route
-# ROUTE_END_ITER cuts the router's passes short for a trial database.
+# ROUTE_END_ITER shortens a trial run
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $end_iter -verbose 1
 
 global_connect
 write_db $out/route.odb
 
-# Antennas are repaired on the routed database in the next stage.
+# antennas repaired next stage
 puts "antenna violations after detailed route: [antenna_count]"
 
 # Extraction drops the router's patches, so it runs after the database is

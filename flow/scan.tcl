@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # clock roots
-# A clock pin is traced back through buffers, inverters and clock gates to its
-# port. The edge is the one at which the flop captures, counting inverters.
+# trace to the port, counting inverters
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -46,9 +45,8 @@ proc clock_root {net} {
 }
 
 # scan flops
-# Every flop is a scan flop whose SCD still loops to its own Q. The first
-# stages of the synchronizers are found by the register names of the vtu_sync
-# and vtu_reset_sync wrappers.
+# Every flop's SCD still loops to its own Q. Synchronizer first stages are
+# found by the register names in vtu_sync and vtu_reset_sync.
 set flops {}
 set roots {}
 set plain 0
@@ -86,10 +84,9 @@ foreach clock [dict keys $flops] {
 }
 
 # chain order
-# A clock's flops are cut into columns of equal count from west to east, one
-# column to a chain. Each chain climbs the west half of its column and comes
-# back down the east half, serpentine in bands, so that both of its ends lie at
-# the south edge with the scan pins. Falling-edge flops go ahead of rising ones.
+# One chain per column of equal count, west to east. Each climbs the west half
+# and returns down the east half so both ends reach the scan pins on the
+# south edge. Falling-edge flops go first.
 proc serpentine {flops band direction} {
     set rows {}
     foreach flop $flops {
@@ -118,7 +115,7 @@ proc order_chains {flops count band} {
     return $chains
 }
 
-# Chain numbers follow the scan_in pins from west to east.
+# chains numbered west to east
 proc chains_by_pin {numbers} {
     set block [ord::get_db_block]
     set pins {}
@@ -130,8 +127,8 @@ proc chains_by_pin {numbers} {
     return $order
 }
 
-# Bands of 20 um gave the least wire on the placed design, 220 mm in all
-# against 260 mm at 5 um and 300 mm at 60 um.
+# 20 um bands gave the least wire, 220 mm against 260 mm at 5 um and 300 mm
+# at 60 um.
 set band [expr {20 * $dbu}]
 set chains {}
 set moved_ends 0
@@ -149,9 +146,6 @@ foreach {clock numbers} {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} ring_clk {1
 }
 
 # stitching
-# The chain's first flop takes scan_in through a port buffer, each next flop
-# takes the Q of the one before it, and the last Q replaces the tie cell that
-# drove scan_out.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set core_bottom [[$block getCoreArea] yMin]
 dict for {number entry} $chains {
@@ -203,9 +197,8 @@ foreach inst [$block getInsts] {
 if {$loops} { error "$loops scan flops still shift their own output" }
 
 # electrical repair
-# A chain end lies up to 2 mm from its pin, and some steps between flops cross
-# a macro row. As in placement, repair_design sees the test inputs free and
-# runs on one thread.
+# Chain ends lie up to 2 mm from their pins and some steps cross a macro row,
+# so repair_design runs with the test inputs free.
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob build/kit/sram/lib/*.lib] { read_liberty $lib }
@@ -233,8 +226,7 @@ foreach inst [$block getInsts] {
 if {$floating} { error "$floating supply pins are on no net" }
 
 # chain list and report
-# Positions count from scan_in. Wire is the sum of Manhattan steps between
-# cell centres.
+# wire is the Manhattan sum between cell centres
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

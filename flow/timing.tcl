@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/vtu_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Routed stages pass the prefix of their extracted SPEFs, the others are
-# timed on estimated wires.
+# extracted wires after routing
 set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
 if {$spef eq ""} {
     estimate_parasitics -placement

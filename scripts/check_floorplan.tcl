@@ -98,8 +98,6 @@ foreach column $columns {
 }
 
 # keep-outs and strips
-# no row may come within the halo of a macro, and rows at least 50 um deep must
-# run along the north and south edges.
 set halo [expr {round(5.9 * 1000)}]
 set north_strip 0
 set south_strip 0

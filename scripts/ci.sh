@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# the landing checks: sign-off's function checks, the flow through global
-# placement with its own checks, the early sign-off run and the four-state check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

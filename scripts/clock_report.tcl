@@ -1,24 +1,21 @@
-# latest clock arrival and skew at every flop and macro clock pin, at ss
-# skew is the spread of the late arrivals, so the derates do not count twice
-
 set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/flow/final.odb"}]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set insertion_limit 3.5
+# Skew is the spread of the late arrivals, so the derates count only once.
 set skew_limit 0.6
 
 read_db $odb
 source flow/corners.tcl
 read_sdc constraints/vtu_func.sdc
 
-# clocks are propagated before wires are estimated, since estimate_parasitics
-# leaves the nets of ideal clocks without parasitics. The tree then looks
-# about 2 ns faster than it is.
+# Clocks are propagated before estimate_parasitics, which skips the nets of
+# ideal clocks and makes the tree read about 2 ns fast.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$spef ne ""} { read_spef -corner ss $spef }
 
-# A net whose extraction does not join its driver to its loads is timed with
-# its pin loads alone, so the arrivals behind it read early.
+# A net whose extraction leaves its driver apart from its loads is timed on
+# pin loads alone, so the arrivals behind it read early.
 set split_drivers {}
 if {$spef ne ""} {
     sta::redirect_string_begin
@@ -36,13 +33,11 @@ if {$spef ne ""} {
     }
 }
 
-# arrivals exist only once the timer has run. Without this update most pins
-# report none.
+# arrivals need a timer update
 sta::worst_slack_cmd max
 
 # sinks of clk
-# the clock pins of the macros are added by name, since the registers' list
-# need not hold them.
+# macro clock pins by name
 set sinks {}
 foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins -clock clk]] {
     dict set sinks [get_full_name $pin] $pin
@@ -61,7 +56,7 @@ if {[dict size $sinks] == 0 || $macro_pins == 0} {
     exit 1
 }
 
-# latest rising arrival of clk at the pin, at ss
+# latest rising arrival at ss
 proc late_arrival {pin} {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]

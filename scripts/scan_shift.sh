@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# scan shift through every chain of the stitched netlist in Icarus
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,8 +19,7 @@ fail() {
 [ -f "$chains" ] || fail "no chain list $chains"
 
 # netlist
-# taps, fill and decap have no signal pins and are left out, because some of
-# them (the ef library's fill) have no model.
+# no taps, fill or decap, since the ef fill has no model
 [ -f "$database" ] || fail "no database $database"
 openroad -exit -no_init -no_splash > "$out/netlist.log" 2>&1 <<EOF || fail "write_verilog failed, see $out/netlist.log"
 read_db $database
@@ -38,8 +36,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells \$physical $netlist
 EOF
 
-# the kit's macro model uses mem before declaring it, which Icarus rejects, so a
-# run-time copy declares it first
+# The kit's macro model uses mem before declaring it, which Icarus rejects,
+# so a run-time copy declares it first.
 awk '/^reg \[DATA_WIDTH-1:0\] *mem/ {next} {print} /parameter T_HOLD/ {print "reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' "$sram" > "$out/sram_model.v"
 grep -q "^reg \[DATA_WIDTH-1:0\] mem" "$out/sram_model.v" || fail "the macro model copy has no memory declaration"
 

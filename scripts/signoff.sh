@@ -1,13 +1,10 @@
 #!/usr/bin/env bash
-# the whole sign-off: the flow to GDS, the hand-off views, the signoff command
-# and the project's own checks of what the command does not measure
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 make --no-print-directory gds || { echo "signoff: the flow did not reach GDS"; exit 1; }
 
-# the steps read the final database and write outputs of their own, so they
-# run side by side
+# the steps read the final database, so they run side by side
 steps=build/signoff-steps
 rm -rf $steps
 mkdir -p $steps

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# four-state simulation of the RTL in Icarus: no control output may be unknown after reset
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,8 +7,8 @@ mkdir -p "$out"
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# the kit's model uses mem before declaring it, which Icarus rejects, so a
-# run-time copy declares it first
+# The kit's model uses mem before declaring it, which Icarus rejects, so a
+# run-time copy declares it first.
 awk '/^reg \[DATA_WIDTH-1:0\] *mem/ {next} {print} /parameter T_HOLD/ {print "reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' "$sram" > "$out/sram_model.v"
 grep -q "^reg \[DATA_WIDTH-1:0\] mem" "$out/sram_model.v"
 
