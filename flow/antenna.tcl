@@ -9,26 +9,19 @@ set_propagated_clock [all_clocks]
 source flow/routing.tcl
 set block [ord::get_db_block]
 
-# Every detailed route of this stage ran to its 64th pass on 2 to 40
-# markers. The eco stage reroutes the nets of every marker left here.
+# The eco stage reroutes the nets of every marker left here.
 set route_passes 20
 
 # antennas
 # The diodes go in ahead of the repair on the routed database, so that the
-# repair sees their load and the nets that they rerouted. In the third pass
-# they came after it, and their reroutes in the root left 1,821 slew misses.
+# repair sees their load and the nets that they rerouted.
 puts "antenna violations after detailed route: [antenna_count]"
 
 puts "antenna stage: [llength [unroute_reset_nets]] reset nets unrouted"
 
-# The diodes' nets need fresh global routes as the detailed router's guides.
-# Without a global route in the session, the first round's detailed route
-# stood at 60,052 markers after four passes, where the third pass's first
-# round, which followed the eco stage's global and detailed routes, had
-# 2,042. With a global route alone, the diode round's own rerouting stopped
-# on the remaining overflow (GRT-0232). The session now repeats the third
-# pass's order, with an empty incremental step and a detailed route that
-# finds nothing to do.
+# The diodes' nets need global routes as guides. Without a global route the
+# first round ended at 60,052 markers, and with a plain one the rerouting
+# stopped on overflow (GRT-0232), so an empty incremental step follows it.
 global_route -congestion_iterations 2 -allow_congestion
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/antenna_congestion.rpt

@@ -38,26 +38,27 @@ foreach corner {ss ff} {
     set_layer_rc -corner $corner -via via4 -resistance 5.8e-06
 }
 
-# Placement and clock tree estimates follow Steiner trees, which have neither
-# the router's vias nor its detours, so their figures stand above every
-# layer's. The layer lists only give the pins their via stacks, and the
-# figures after them replace the lists' averages.
+# Steiner estimates have neither the router's vias nor its detours, so their
+# figures stand above every layer's. The layer lists give the via stacks.
 foreach corner {ss ff} {
     set_wire_rc -corner $corner -signal -layers {met1 met2 met3 met4}
     set_wire_rc -corner $corner -clock -layers {met3 met4}
 }
-set_wire_rc -corner ss -signal -resistance 1.49e-03 -capacitance 2.02e-04
 set_wire_rc -corner ss -clock -resistance 3.25e-04 -capacitance 2.33e-04
-set_wire_rc -corner ff -signal -resistance 9.21e-04 -capacitance 1.65e-04
 set_wire_rc -corner ff -clock -resistance 1.81e-04 -capacitance 1.95e-04
+proc signal_wire_rc {scale} {
+    foreach {corner resistance capacitance} {ss 1.49e-03 2.02e-04 ff 9.21e-04 1.65e-04} {
+        set_wire_rc -corner $corner -signal -resistance [expr {$resistance * $scale}] \
+            -capacitance [expr {$capacitance * $scale}]
+    }
+}
+signal_wire_rc 1
 
 # The kit's probe cells carry metal on every layer and the low-power cells
 # need a second supply.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 # extracted parasitics
-# Each corner is extracted with the rules that sign-off uses for it and read
-# back from its own SPEF.
 proc extract_corners {prefix} {
     foreach {corner deck} {ss max ff min} {
         define_process_corner -ext_model_index 0 X

@@ -18,12 +18,9 @@ report_corners "func before the eco, extracted" $out/eco_before.rpt
 puts [exec head -5 $out/eco_before.rpt]
 
 # nets whose extraction does not join their pins
-# In the fifth pass the antenna stage's detailed routes changed the wires of
-# the trunk and the root's two nets, which carry the wide rule, and their
-# extraction no longer joined the driver to the loads: the timer read pin
-# loads alone (0.08 pF on the trunk, 0.28 pF with the detailed route's
-# extraction), and every sink arrived about 0.5 ns early. Such nets lose
-# their wires here and are routed again.
+# Rerouted wide-rule clock nets can come out of extraction with the driver
+# cut off from its loads, and the timer then reads pin loads alone (every
+# sink 0.5 ns early). Such nets lose their wires and are routed again.
 proc partly_extracted_nets {} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -49,21 +46,14 @@ foreach name $partly_extracted {
 puts "eco: [llength $partly_extracted] nets extracted without joining their pins, unrouted: $partly_extracted"
 
 # repair on the routed database
-# Every cell is noted first, so that legalization moves only new and resized
-# cells, and the wires of every net whose pins moved or changed are rerouted.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # clock balance
-# Every sink of clk sits below the same eight stages, but after the detailed
-# route of the fifth pass the arrivals at ss spread from 2.39 to 3.35 ns: the
-# heads of small free regions drive little and no size of clkbuf slows them
-# enough, and the free regions in the root's part of the channel carry the
-# heaviest branches. Heads, branch buffers and leaves are resized towards the
-# median here, with the extraction, and only resized, so that no wire but
-# theirs is touched. Early heads may take a delay buffer.
+# Tree cells are only resized towards the median arrival on the extraction,
+# so that no wire but theirs is touched. Early heads may take a delay buffer.
 proc clock_output {inst} {
     foreach name {X Y GCLK} {
         set iterm [$inst findITerm $name]
@@ -111,9 +101,8 @@ proc spread {sinks} {
     set values [lsort -real [lmap sink $sinks {lindex $sink 1}]]
     return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
 }
-# The clock slew limit of 150 ps at tt read 0.24 to 0.34 ns at ss on the
-# leaves that broke it in the fifth pass (1.6 times), so a register or macro
-# clock pin may take 0.21 ns at ss here, and a tree cell's input 0.4 ns.
+# The clock slew limit of 150 ps at tt reads about 1.6 times higher at ss, so
+# a sink may take 0.21 ns at ss here and a tree cell's input 0.4 ns.
 proc clock_slew_ok {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -124,10 +113,8 @@ proc clock_slew_ok {net} {
     }
     return 1
 }
-# Heads, branch buffers and leaves whose sinks arrive over 0.1 ns from the
-# median at ss step in drive towards it, one step at a time in two rounds.
-# Leaves only grow, since they set the slew at the flops, and a step that
-# breaks the slew rule below at a driver's loads is not taken.
+# Drivers whose sinks arrive over 0.1 ns from the median step one size at a
+# time, in two rounds. Leaves only grow, since they set the slew at the flops.
 proc resize_towards {inst median grow_only} {
     set master [[$inst getMaster] getName]
     if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|sdlclkp|clkdlybuf4s\d+)_(\d+)$} $master -> family size]} { return 0 }
@@ -190,10 +177,7 @@ proc clock_balance {} {
 
 clock_balance
 
-# In the fifth pass 16 leaves of 17 to 24 flops broke the clock slew limit
-# at tt (318 pins, up to 211 ps) after the balance, which leaves them their
-# size when they are not late. Each tree driver whose sinks break the rule
-# above steps up in drive until they keep it.
+# clock slew
 proc clock_slew_repair {} {
     set steps {
         clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
@@ -219,10 +203,8 @@ proc clock_slew_repair {} {
 clock_slew_repair
 
 # nets that repair can touch
-# The resizer builds every net that it changes from global routes, which the
-# global router makes only for nets without wires. Each net of a cell on a
-# path within 0.1 ns of failing, or beside a slew, capacitance or fanout
-# miss, loses its wires before repair.
+# The global router only routes nets without wires, so every net of a cell
+# within 0.1 ns of failing or beside an electrical miss is unrouted first.
 proc note_paths {delay} {
     foreach path_end [find_timing_paths -path_delay $delay -slack_max 0.1 -group_path_count 100000 -endpoint_path_count 1] {
         foreach point [get_property $path_end points] {
@@ -238,38 +220,50 @@ note_paths max
 unset_case_analysis [get_ports {scan_en scan_mode}]
 note_paths min
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set violators [sta::redirect_string_end]
-foreach line [split $violators \n] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    dict set suspects [get_full_name [get_cells -of_objects $pin]] 1
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set suspects [get_full_name [get_cells -of_objects $driver]] 1
-    }
-}
-set unrouted {}
-foreach name [dict keys $suspects] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            dict set unrouted [$net getName] 1
+
+# cells beside slew, capacitance or fanout misses
+proc electrical_suspects {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set violators [sta::redirect_string_end]
+    set suspects {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        dict set suspects [get_full_name [get_cells -of_objects $pin]] 1
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set suspects [get_full_name [get_cells -of_objects $driver]] 1
         }
     }
+    return [dict keys $suspects]
 }
+
+# signal nets of the named cells lose their wires
+proc unroute_cells {names} {
+    set block [ord::get_db_block]
+    set unrouted {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set unrouted [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $unrouted]
+}
+
+foreach name [electrical_suspects] { dict set suspects $name 1 }
+set unrouted {}
+foreach name [unroute_cells [dict keys $suspects]] { dict set unrouted $name 1 }
 puts "eco: [dict size $suspects] cells under repair, [dict size $unrouted] nets unrouted"
 
 # nets with router markers
-# The antenna stage's global route took the trunk rule off clk_channel_out
-# (GRT-0273), and its detailed route then kept 70 spacing, short and hole
-# markers for 50 passes, on that net and on reset nets that had lost their
-# wires for want of access points. Those nets are routed again here.
 set markers 0
 set report ""
 if {[file exists $out/antenna_drc.rpt]} {
@@ -290,22 +284,16 @@ foreach line [split $report \n] {
 puts "eco: $markers markers left by the antenna stage, [dict size $unrouted] nets unrouted in all"
 
 # reset nets
-# The global route here takes ten rounds. After two rounds in the antenna
-# stage, three reset nets came back straight across level 2's bank 1 with
-# 371 markers.
+# Ten congestion rounds, since two rounds took three reset nets straight
+# across a bank of level 2.
 set reset_nets [unroute_reset_nets]
 foreach name $reset_nets { dict set unrouted $name 1 }
 puts "eco: [llength $reset_nets] reset nets unrouted, [dict size $unrouted] nets unrouted in all"
 global_route -congestion_iterations 10 -allow_congestion
 # parasitics for repair
-# Repair changes nets, and with no estimate to fall back on it read each
-# changed net without wires (EST-0027, wire load models, of which the kit has
-# none). In the fourth pass repair_timing then found no setup miss after
-# repair_design, on a database at -0.207 ns, and the stage ended at -0.141 ns.
-# Every net now gets an estimate from placement, the antenna stage's
-# extraction is read over it, and each net that repair changes is estimated
-# from its placement. Estimates from the global routes stopped repair on a
-# net with wires, whose global route reached one of its six pins (RSZ-0074).
+# Placement estimates lie under the extraction, so that each net that repair
+# changes has one (EST-0027). Global route estimates stop repair on nets that
+# keep their wires (RSZ-0074).
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $out/antenna_$corner.spef }
 global_route -start_incremental
@@ -317,9 +305,7 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_thread_count 14
 
-# Cells that are new or whose master changed since BEFORE are legalized
-# while the rest stay locked, every net on their pins is routed again, and
-# the incremental global route that the caller opened is closed.
+# legalize new and resized cells, reroute their nets
 proc legalize_and_route {before report label} {
     set block [ord::get_db_block]
     set changed {}
@@ -331,16 +317,14 @@ proc legalize_and_route {before report label} {
             lappend changed $inst
         }
     }
-    # A site of padding keeps the new cells off the pins of the cells beside them.
+    # a site of padding each side
     set padded {}
     foreach inst $changed { lappend padded {*}[get_cells -quiet [$inst getName]] }
     if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
     foreach inst $changed { lappend ::padded_cells [$inst getName] }
     detailed_placement
-    # In the fifth pass the second repair resized ten flops in the header
-    # boxes that could not keep the padding (DPL-0011), and check_placement
-    # stopped the stage. The padding then goes, and the new cells are
-    # legalized once more while the rest stay locked.
+    # Flops in the full header boxes cannot always keep the padding
+    # (DPL-0011), and those are legalized again without it.
     if {[catch {check_placement -verbose} message]} {
         puts "$label: padding not kept ($message), legalized again without it"
         set unpadded {}
@@ -370,9 +354,8 @@ proc legalize_and_route {before report label} {
     global_connect
 }
 set padded_cells {}
-# A cell that keeps a neighbour's padding (conb_1 carries a site on each
-# side) is still legal, and the DRC deck judges what the padding guards
-# against. Any other placement fault stops the stage.
+# Only a neighbour's padding (DPL-0011) may be broken, since the DRC deck
+# judges what it guards against. Any other fault stops the stage.
 proc placement_legal {label} {
     utl::teeStringBegin
     set failed [catch {check_placement -verbose} message]
@@ -393,30 +376,43 @@ proc cell_masters {} {
 legalize_and_route $before $out/eco_drc.rpt eco
 
 # antennas
-# A repaired net that was rerouted can break the rule again. Two rounds left
-# four nets in the fourth pass.
 antenna_rounds 3 $out/eco_antenna_drc.rpt
 
-# repair after the diodes
-# In the fifth pass the diodes and the reroutes of the antenna rounds left 94
-# pins over the slew limit at ss (worst 0.74 ns, mostly header stage nets of
-# two loads), which the repair ahead of them had cleared. The routed design
-# is extracted, and slew and load are repaired once more on that extraction.
-extract_corners $out/eco_diodes
-estimate_parasitics -placement
-foreach corner {ss ff} { read_spef -corner $corner $out/eco_diodes_$corner.spef }
-set before [cell_masters]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-legalize_and_route $before $out/eco_final_drc.rpt "eco after the diodes"
+# repair on the extraction
+# repair_design finds misses on the extraction but sizes each fix on wire
+# estimates, which read 2 to 2.5 times low on long repeater hops and on nets
+# that detour round the header boxes, and counts such nets as mended without
+# a change. The estimates are scaled up while it runs. A buffer put on a net
+# that keeps its wires left diagonal wires that stopped the router
+# (DRT-1010), so the nets of every cell beside a miss are unrouted first.
+proc repair_on_extraction {prefix margin label} {
+    extract_corners $prefix
+    set before [cell_masters]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    sta::redirect_string_begin
+    report_check_types -max_slew
+    regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+} [sta::redirect_string_end] -> limit
+    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
+    set unrouted [unroute_cells [electrical_suspects]]
+    set_max_transition $limit [current_design]
+    puts "$label: [llength $unrouted] nets beside slew misses within the margin unrouted"
+    global_route -congestion_iterations 10 -allow_congestion
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner ${prefix}_$corner.spef }
+    global_route -start_incremental
+    signal_wire_rc 2.5
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    signal_wire_rc 1
+    legalize_and_route $before ${prefix}_drc.rpt $label
+}
+
+repair_on_extraction $out/eco_diodes 10 "eco after the diodes"
 antenna_rounds 1 $out/eco_final_antenna_drc.rpt
 
 # diodes at the gates
-# The repair adds no diode to a net that already has one (GRT-0243). In the
-# fifth pass two nets kept a met1 piece at a gate that their diode, joined
-# through another piece, did not shield (ratios 569 and 496 against 400).
-# Each gate of a net that still breaks the rule gets a diode beside it, and
-# the net is routed again.
+# repair_antennas adds no diode to a net that already has one (GRT-0243), so
+# each gate of a net still over the rule gets a diode beside it.
 proc antenna_nets {} {
     set nets {}
     if {![antenna_count]} { return $nets }
@@ -456,6 +452,16 @@ puts "eco: [llength $nets] nets over the antenna rule after the diode rounds: [l
 if {[llength $nets]} {
     gate_diodes $nets $out/eco_gate_diodes_drc.rpt "eco gate diodes"
     puts "antenna violations after the gate diodes: [antenna_count]"
+}
+
+# last repair
+# The diode rounds reroute nets that the repair above had mended.
+repair_on_extraction $out/eco_last 5 "eco last repair"
+set nets [antenna_nets]
+puts "eco: [llength $nets] nets over the antenna rule after the last repair: [lmap net $nets {$net getName}]"
+if {[llength $nets]} {
+    gate_diodes $nets $out/eco_last_gate_diodes_drc.rpt "eco last gate diodes"
+    puts "antenna violations after the last gate diodes: [antenna_count]"
 }
 
 write_db $out/eco.odb

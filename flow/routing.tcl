@@ -1,15 +1,8 @@
-# Signals stay on met1 to met4, since met4 and met5 carry the grid, and the
-# clock tree on met3 and met4. The first pass put the east output pins beside
-# the macro rows, where they reached the channel through a 67 um margin, and
-# with 0.45, 0.35 and 0.1 on met1 to met3 global routing overflowed by 6,456
-# there and over the south row. Lowering the adjustments to 0.15 and then 0.5
-# on met1 alone, with every other track given to the global router, gave no
-# overflow but 128,000 and 99,000 markers after the first detailed pass: the
-# detailed router cannot place what the global router promised. The header
-# pins now stay within the channel's height, and the vertical layers keep
-# their usual reserve. Met3 is the only free horizontal layer, so met1 keeps
-# three quarters of its tracks: with 0.45 the root and config registers
-# overflowed by 18,000 horizontally, with 0.25 by 2,500 before repair.
+# layers
+# Met4 and met5 carry the grid. Met3 is the only free horizontal layer, so
+# met1 keeps three quarters of its tracks (0.45 overflowed by 18,000 in the
+# root and config registers). Lower reserves gave no overflow but about
+# 100,000 markers after the first detailed pass.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.35
@@ -71,8 +64,7 @@ proc unroute_reset_nets {} {
     return $names
 }
 
-# Each round puts diodes on the nets that break the rule, and the detailed
-# router then joins them.
+# antenna rounds
 proc antenna_rounds {rounds report} {
     set round 0
     while {[antenna_count] && $round < $rounds} {

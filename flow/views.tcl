@@ -17,7 +17,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_spef $out/vtu_$corner.spef
 
     # The model takes the functional mode's clocks and case values, and drops
-    # its port delays and derates.
+    # its port delays and derates. The ports' driving cells are left out too,
+    # since write_timing_model adds the clock port's driver to every arc and
+    # the top would then read hold from the block about 25 ps better.
+    rename set_driving_cell {}
+    proc set_driving_cell {args} {}
     read_sdc constraints/vtu_func.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name vtu_$corner $out/vtu_$corner.lib
