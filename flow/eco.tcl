@@ -388,7 +388,6 @@ antenna_rounds 3 $out/eco_antenna_drc.rpt
 proc repair_on_extraction {prefix margin label} {
     extract_corners $prefix
     set before [cell_masters]
-    unset_case_analysis [get_ports {scan_en scan_mode}]
     sta::redirect_string_begin
     report_check_types -max_slew
     regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+} [sta::redirect_string_end] -> limit
@@ -402,7 +401,6 @@ proc repair_on_extraction {prefix margin label} {
     global_route -start_incremental
     signal_wire_rc 2.5
     repair_design -slew_margin $margin -cap_margin $margin
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     signal_wire_rc 1
     legalize_and_route $before ${prefix}_drc.rpt $label
 }

@@ -19,9 +19,11 @@ proc antenna_count {} {
 
 # detailed route
 # The router can stop on pins that lost their access point to a new
-# neighbour (DRT-1231), on nets that repair did not touch. Those nets lose
-# their wires and the router starts again. Late passes took minutes each and
-# left the same markers, so each stage sets its own pass limit.
+# neighbour (DRT-1231), on nets that repair did not touch. It also misreads
+# some of its own wires, with an extension at a turn, as diagonal (DRT-1010)
+# once a worker takes them in. Those nets lose their wires and the router
+# starts again. Late passes took minutes each and left the same markers, so
+# each stage sets its own pass limit.
 proc route_until_clean {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -30,8 +32,19 @@ proc route_until_clean {report} {
         set log [utl::teeStringEnd]
         if {!$failed} { return }
         set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]
-        if {![llength $pins]} { error $message }
+        set diagonal [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $log]
+        if {![llength $pins] && ![llength $diagonal]} { error $message }
         set unrouted {}
+        foreach {match name} $diagonal {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "DRT-1010 on $name, which is not in the database" }
+            if {[dict exists $unrouted [$net getName]]} continue
+            if {[$net getWire] eq "NULL"} { error "DRT-1010 on [$net getName], which has no wires" }
+            odb::dbWire_destroy [$net getWire]
+            dict set unrouted [$net getName] 1
+            puts "route: [$net getName] read as diagonal (DRT-1010), loses its wires"
+        }
         foreach {match inst_name term_name} $pins {
             set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
             if {[dict exists $unrouted [$net getName]]} continue
@@ -41,7 +54,7 @@ proc route_until_clean {report} {
             puts "route: $inst_name/$term_name has no access point, [$net getName] loses its wires"
         }
     }
-    error "the detailed router stopped eight times on pins without access points"
+    error "the detailed router stopped eight times"
 }
 
 # reset nets
