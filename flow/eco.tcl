@@ -379,33 +379,25 @@ legalize_and_route $before $out/eco_drc.rpt eco
 antenna_rounds 3 $out/eco_antenna_drc.rpt
 
 # repair on the extraction
-# repair_design finds misses on the extraction but sizes each fix on wire
-# estimates, which read 2 to 2.5 times low on long repeater hops and on nets
-# that detour round the header boxes, and counts such nets as mended without
-# a change. The estimates are scaled up while it runs. A buffer put on a net
-# that keeps its wires left diagonal wires that stopped the router
-# (DRT-1010), so the nets of every cell beside a miss are unrouted first.
-proc repair_on_extraction {prefix margin label} {
+# repair_design finds and sizes its misses on wire estimates even with the
+# extraction read, and these read 2 to 2.5 times low on long repeater hops
+# and on nets that detour round the header boxes. The last repair therefore
+# scales the signal figures by 2.5 while it runs. Scaled after the diode
+# rounds, it found 848 misses and rerouted 1,959 nets, whose incremental
+# global route had not ended after 25 minutes, so that repair keeps them.
+proc repair_on_extraction {prefix margin scale label} {
     extract_corners $prefix
-    set before [cell_masters]
-    sta::redirect_string_begin
-    report_check_types -max_slew
-    regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+} [sta::redirect_string_end] -> limit
-    set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
-    set unrouted [unroute_cells [electrical_suspects]]
-    set_max_transition $limit [current_design]
-    puts "$label: [llength $unrouted] nets beside slew misses within the margin unrouted"
-    global_route -congestion_iterations 10 -allow_congestion
+    signal_wire_rc $scale
     estimate_parasitics -placement
     foreach corner {ss ff} { read_spef -corner $corner ${prefix}_$corner.spef }
+    set before [cell_masters]
     global_route -start_incremental
-    signal_wire_rc 2.5
     repair_design -slew_margin $margin -cap_margin $margin
     signal_wire_rc 1
     legalize_and_route $before ${prefix}_drc.rpt $label
 }
 
-repair_on_extraction $out/eco_diodes 10 "eco after the diodes"
+repair_on_extraction $out/eco_diodes 10 1 "eco after the diodes"
 antenna_rounds 1 $out/eco_final_antenna_drc.rpt
 
 # diodes at the gates
@@ -454,7 +446,7 @@ if {[llength $nets]} {
 
 # last repair
 # The diode rounds reroute nets that the repair above had mended.
-repair_on_extraction $out/eco_last 5 "eco last repair"
+repair_on_extraction $out/eco_last 5 2.5 "eco last repair"
 set nets [antenna_nets]
 puts "eco: [llength $nets] nets over the antenna rule after the last repair: [lmap net $nets {$net getName}]"
 if {[llength $nets]} {
