@@ -76,7 +76,7 @@ The block's met5 straps run from its west edge to its east edge, and their ends 
    * - Run
      - Power at ss
      - Worst static IR drop at ss
-   * - release build of the sixth pass
+   * - release build of the seventh pass
      - 104.9 mW, of which 78.9 mW for the macros (an estimate)
      - 7.7 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``, 7.6 mV (0.48%) on ``VSS`` at ``u_level3/u_bank1``
 
@@ -85,7 +85,7 @@ The figures are the block's own drop from ideal sources at the strap ends. The c
 Clocks
 ------
 
-``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the release build of the sixth pass: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
+``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the release build of the seventh pass: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -95,17 +95,17 @@ Clocks
      - ``clk`` at the 1,269 port registers
      - ``ring_clk`` at its 133 port registers
    * - ss_100C_1v60
-     - 2.684 to 3.221 ns (0.537 ns spread)
-     - mean 2.785 ns, every one within 0.282 ns of it
-     - mean 1.680 ns, within 0.090 ns
+     - 2.685 to 3.215 ns (0.530 ns spread)
+     - mean 2.785 ns, every one within 0.277 ns of it
+     - mean 1.681 ns, within 0.090 ns
    * - tt_025C_1v80
      - not measured
-     - mean 1.610 ns, within 0.193 ns
-     - mean 0.935 ns, within 0.053 ns
+     - mean 1.610 ns, within 0.191 ns
+     - mean 0.936 ns, within 0.053 ns
    * - ff_n40C_1v95
      - not measured
-     - mean 1.097 ns, within 0.124 ns
-     - mean 0.620 ns, within 0.035 ns
+     - mean 1.097 ns, within 0.123 ns
+     - mean 0.621 ns, within 0.035 ns
 
 The clock slew at tt is at most 141.3 ps against the 150 ps limit, at a ``ring_clk`` register of the ring node.
 
@@ -201,7 +201,7 @@ Estimates and open items
 
 The SRAM macro has a typical Liberty view only. The flow reads it at every corner with twice the cells' derate (10% against 5%), so every timing figure of a path that starts or ends at a macro is an estimate. The IR figures take 5 mW for each macro, also an estimate. The timing models carry no derate, and none of their paths passes through a macro.
 
-The block is not signed off. The release build's whole sign-off run ended ``SIGNOFF OPEN``. It met setup (+0.642 ns at ss) and hold (+0.084 ns at ff), the clock figures above, IR drop, routing, antennas, LVS and DRC, and left 60 pins over the 0.5 ns slew limit at ss (worst 1.002 ns) and 4 at tt (worst 0.572 ns) open.
+The block is not signed off. The release build's whole sign-off run ended ``SIGNOFF OPEN``. It met setup (+0.646 ns at ss) and hold (+0.087 ns at ff), the clock figures above, IR drop, routing, antennas, LVS and DRC, and left 8 pins over the 0.5 ns slew limit at ss (worst 0.575 ns) open, on two header stage nets. None is over the limit at tt or ff.
 
 The views have these limits:
 
@@ -222,9 +222,9 @@ The views of the release build were loaded as a chip team would load them, each 
    * - Check
      - Result
    * - OpenROAD, with the kit's tech LEF and cell LEF, the SRAM LEF, the abstract and each corner's timing model and cell Liberty, a top level holding one ``vtu`` with every port taken to a top port, one session for each corner
-     - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; 591 setup, 587 hold and 723 clock-to-output arcs at each corner, and the clock tree arcs of ``clk`` (2.556 to 3.068 ns at ss, 1.491 to 1.803 ns at tt, 1.017 to 1.220 ns at ff) and ``ring_clk`` (1.619 to 1.771, 0.899 to 0.988, 0.595 to 0.656 ns)
+     - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; 591 setup, 587 hold and 723 clock-to-output arcs at each corner, and the clock tree arcs of ``clk`` (2.27 to 2.96 ns at ss, 1.31 to 1.74 ns at tt, 0.90 to 1.18 ns at ff) and ``ring_clk`` (1.12 to 1.30, 0.64 to 0.74, 0.44 to 0.50 ns)
    * - OpenSTA, with the netlist, each mode's SDC and the ss and ff SPEF
-     - both SDC files read with no message and no other file; setup +0.642 ns at ss and hold +0.083 ns at ff in the functional mode (the flow's +0.642 ns and +0.109 ns), shift mode +6.494 ns and +0.083 ns; 60 slew violators at ss in both modes (worst 1.00 ns, the open item of the README), none at ff, no capacitance violator
+     - both SDC files read with no message and no other file; setup +0.65 ns at ss and hold +0.09 ns at ff in the functional mode, shift mode +6.33 ns and +0.09 ns; 8 slew violators at ss in both modes (the open item of the README), none at ff, no capacitance violator. The script's last section, a report of the worst slew nets, stopped with an error on its own argument after these figures, as it did on the sixth pass's views
    * - KLayout, the GDS
      - one top cell ``vtu`` of the block's size, ten SRAM instances, no 512x32 cell, no empty cell; the abstract's obstruction ends at y 1,860.72 um, as the GDS's last shape does
    * - not run
@@ -235,6 +235,7 @@ What a chip team meets when it loads them:
 * ``out_a_len_delta[1:0]`` and ``out_b_len_delta[1:0]`` have no arcs in the timing models, and ``scan_en`` and ``scan_mode`` have none either, so a chip check lists them as unconstrained.
 * ``rst_n`` and ``ring_rst_n`` have no input delay (see the port budgets above), and OpenSTA's ``check_setup`` lists them.
 * The worst hold path of the functional mode starts at ``scan_in[8]``, since holding ``scan_en`` at 0 by case analysis does not remove the scan input's hold check.
-* With propagated clocks the model's input hold requirements reach 2.03 ns at ss (``scan_in[8]``), so a top level with zero minimum input delay shows hold misses of 2.03, 1.21 and 0.84 ns at ss, tt and ff. The ports rest on the parser and queue manager being clocked at the block's mean arrival (see the port budgets above). With ideal clocks the tool takes the model's clock tree delay off the arcs.
+* With propagated clocks the model's input hold requirements reach 2.00 ns at ss (``scan_in[8]``), so a top level with zero minimum input delay shows hold misses of 2.00, 1.19 and 0.82 ns at ss, tt and ff. The ports rest on the parser and queue manager being clocked at the block's mean arrival (see the port budgets above). With ideal clocks the tool takes the model's clock tree delay off the arcs.
+* The timing models are written without the ports' driving cells, since ``write_timing_model`` would add the clock port's driver to every arc. Against the sixth pass's models the ``ring_clk`` tree arcs are 0.31 to 0.50 ns shorter at ss and its worst input hold requirement fell from 0.56 to 0.11 ns. The ``clk`` arcs moved by about 0.1 ns, part of which comes from the new netlist.
 * Timed with the kit's own SRAM Liberty in place of the kit view, 160 more pins (``addr0`` and ``addr1``, up to 0.45 ns) break that Liberty's 0.04 ns limit.
 * 3,274 drivers have no parasitics in the SPEF. None drives a load: 2,771 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 396 ``buf_4`` cells in the header delay lines on unread input window bits.

@@ -194,7 +194,7 @@ The budget below is the clock tree stage's estimate at ss on the latest path, wi
      -
      - 3.221
 
-The measured latest sink arrives at 3.221 ns and the earliest at 2.684 ns, a skew of 0.537 ns (``scripts/clock_report.tcl`` on that build). The eco stage's balance made 171 resizes, and on the detailed route's extraction, before it, the sinks had spread from 2.387 to 3.345 ns in the fifth pass.
+The measured latest sink arrives at 3.221 ns and the earliest at 2.684 ns, a skew of 0.537 ns (``scripts/clock_report.tcl`` on that build). In the seventh pass's release build, whose tree is the same, the same sink is latest at 3.215 ns and the earliest arrives at 2.685 ns, a skew of 0.530 ns. Its stages were not read one by one. The eco stage's balance made 171 resizes, and on the detailed route's extraction, before it, the sinks had spread from 2.387 to 3.345 ns in the fifth pass.
 
 The trunk and the root's two nets carry a rule of twice the width and spacing. The estimate gives a median arrival of 3.13 ns and 99% of the sinks by 3.52 ns. The rewrite registers are latest, since each rewrite gate spreads 342 flops over 290 by 420 um. The earlier shape, a trunk and channel root with the tree builder's balanced trees below a register branch and a gate root, measured 5.18 ns and 0.83 ns in the fourth pass. Consecutive stages of the header delay line stand in neighbouring columns, so their gates share at most a quarter's inverter. Hold at ff with 50 ps uncertainty binds where one flop feeds the next directly, and hold repair covers it. ``ring_clk`` enters through a ``buf_16`` at its south pin, which drives a tree of its own from the tree builder.
 
@@ -203,7 +203,7 @@ Routing and repair
 
 Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route. The diodes and their reroutes break the slew limit on some two-load header nets, so the routed design is extracted again, slew and load are repaired once more with a 10% margin, and one more diode round follows. A net that still breaks the antenna rule after that already has a diode, which the repair does not add twice, so each of its gates gets a diode of its own beside it and the net is routed again. These reroutes come after the repair, so the stage ends with a last repair on a new extraction, with a 5% margin, and gate diodes for any net that it leaves over the antenna rule.
 
-``repair_design`` finds and sizes its misses on Steiner estimates, even where the extraction has been read. On long repeater hops and on nets that detour round the header boxes these read 2 to 2.5 times under the extraction (a 416 um hop carries 0.20 pF, against 0.08 pF estimated), so such nets stay over the limit unseen. A trial on the sixth pass's final database left 52 of its 60 slew pins that way. The last repair therefore runs with the signal wire figures scaled by 2.5, which found 155 misses at its 5% margin on that database, against 69 unscaled. The repair after the diode rounds keeps the plain figures, since the scale found 848 misses there and rerouted 1,959 nets, whose incremental global route had not ended after 25 minutes.
+``repair_design`` finds and sizes its misses on Steiner estimates, even where the extraction has been read: on the sixth pass's final database its count of misses followed the wire figures (69 plain, 155 scaled by 2.5) and did not change when the extraction was read after the scale. On long repeater hops and on nets that detour round the header boxes these read 2 to 2.5 times under the extraction (a 416 um hop carries 0.20 pF, against 0.08 pF estimated), so such nets stay over the limit unseen. A trial on the sixth pass's final database left 52 of its 60 slew pins that way. The last repair therefore runs with the signal wire figures scaled by 2.5, at a 5% margin. The repair after the diode rounds keeps the plain figures, since the scale found 848 misses there and rerouted 1,959 nets, whose incremental global route had not ended after 25 minutes.
 
 Ahead of that repair the eco stage balances the clock tree on the antenna stage's extraction. Heads, branch buffers and leaves whose sinks arrive more than 0.1 ns from the median at ss are resized towards it, and any tree driver whose sinks see over 0.21 ns of slew at ss, or whose tree loads see over 0.4 ns, steps up in drive. The clock slew limit of 150 ps holds at tt, and the leaves that broke it read 1.6 times their tt slew at ss.
 

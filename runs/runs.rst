@@ -296,3 +296,13 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers, DRC and LVS clean
      - 0.720
      - Sixth pass: the release build
+   * - seventh pass, release build from an empty ``build/``
+     - ``a67ac5e``
+     - ``make signoff``: SIGNOFF OPEN, 27 passed, open electrical (8 slew pins at ss, worst 0.575 ns); clock slew at tt 141.25 ps, antennas 0, clock insertion 3.215 ns, skew 0.530 ns
+     - +0.646
+     - 0.000
+     - +0.087 (ff)
+     - 287 gcells
+     - 0 router markers, DRC and LVS clean
+     - 0.723
+     - Seventh pass: slew on the routed database

@@ -2,17 +2,17 @@ name,figure,value
 vtu,bench_classifications_per_cycle,2
 vtu,bench_latency_max_cycles,15
 vtu,bench_latency_min_cycles,15
-vtu,cell_area_um2,720331
+vtu,cell_area_um2,722612
 vtu,core_area_um2,5.12957e+06
 vtu,die_area_um2,5.22779e+06
 vtu,excepted_endpoints,4612
 vtu,exceptions,10
-vtu,hold_slack_ns,0.083575
+vtu,hold_slack_ns,0.087484
 vtu,latency_spread_cycles,0
 vtu,max_delays_ns,13.333
 vtu,period_ns,13.333
-vtu,power_mw,104.92
-vtu,setup_slack_ns,0.64154
+vtu,power_mw,104.927
+vtu,setup_slack_ns,0.646251
 vtu,synth_cells,39990
 vtu,timed_endpoints,58938
-vtu,wire_length_um,6.2482e+06
+vtu,wire_length_um,6.24589e+06

@@ -8,23 +8,23 @@ The picture is the final database of the release build (`build/flow/final.png`, 
 
 ## Targets and results
 
-Figures come from the release build of the sixth pass: `make signoff` from an empty `build/`, started at `5035c76`, brought to `e96fa1a` at the start of its eco stage (every earlier stage's inputs are equal in content at both commits, so `make` kept them), and finished by `make signoff` at `b3cfe44`, which rebuilt nothing and ran the views, `signoff run signoff/vtu.toml --record` (which wrote `runs/signoff.csv`) and the own checks. The sixth pass's run record gives each stage. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
+Figures come from the release build of the seventh pass: `make signoff` from an empty `build/`, started at `7f37708`, brought to `e28f66f` when its eco stage began (every earlier stage's inputs are equal in content at both commits, so `make` kept them), and finished by `make signoff` at `a67ac5e`, which adds only the pending row, rebuilt nothing, and ran the views, `signoff run signoff/vtu.toml --record` (which wrote `runs/signoff.csv`) and the own checks. The seventh pass's run record gives each stage. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | classifications per cycle (workload run) | 2.0 | 2.0 | met (bench) |
 | latency, every frame | 15 cycles, no spread | 15 min, 15 max | met (bench) |
-| setup at ss_100C_1v60 | slack at least 0 | +0.642 ns, both modes (macro paths estimated) | met |
-| hold at ff_n40C_1v95 | slack at least 0 | +0.084 ns (macro paths estimated) | met |
-| slew, capacitance, fanout | Liberty and 0.5 ns | 60 pins over slew at ss (worst 1.002 ns) and 4 at tt (0.572 ns), none over capacitance or fanout | missed, open |
+| setup at ss_100C_1v60 | slack at least 0 | +0.646 ns, both modes (macro paths estimated) | met |
+| hold at ff_n40C_1v95 | slack at least 0 | +0.087 ns (macro paths estimated) | met |
+| slew, capacitance, fanout | Liberty and 0.5 ns | 8 pins over slew at ss (worst 0.575 ns), none at tt or ff, none over capacitance or fanout | missed, open |
 | clock slew | 150 ps at tt | 141.3 ps, 0 of 12,720 clock pins over | met |
-| clock insertion delay at ss | 3.5 ns | 3.221 ns (extracted) | met (own script) |
-| clock skew at ss | 0.6 ns | 0.537 ns (extracted) | met (own script) |
-| port registers near the mean arrival | 0.5 ns | 0.282 ns at ss, mean 2.785 ns | met |
+| clock insertion delay at ss | 3.5 ns | 3.215 ns (extracted) | met (own script) |
+| clock skew at ss | 0.6 ns | 0.530 ns (extracted) | met (own script) |
+| port registers near the mean arrival | 0.5 ns | 0.277 ns at ss, mean 2.785 ns | met |
 | static IR drop per rail at ss | 3% | 0.48% at 104.9 mW (estimate) | met |
 | cells (synthesis) | 76,000 ceiling | 39,990 and 10 macros | met |
-| outline | 3:2 at 45% | core 2,773.34 x 1,849.60 um at 45.0%, 52.2% after routing | met |
-| routing (met1 to met4), opens and shorts | none | 0 markers, 0 of 55,967 nets open, no short | met |
+| outline | 3:2 at 45% | core 2,773.34 x 1,849.60 um at 45.0%, 52.3% after routing | met |
+| routing (met1 to met4), opens and shorts | none | 0 markers, 0 of 56,057 nets open, no short | met |
 | antennas | none | 0 nets (2,217 before the diodes) | met |
 | LVS | clean | clean (10 of 10 items, macros as black boxes) | met |
 | DRC | clean | no marker (kit deck, 236 rules) | met |
@@ -35,15 +35,15 @@ Figures come from the release build of the sixth pass: `make signoff` from an em
 | mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 90% (18 of 20) | met |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | met |
 
-The run ended `SIGNOFF OPEN vtu (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`. Its own steps ended `signoff: 7 passed, 0 failed` (views, the sign-off command's run, scan shift, four-state reset, clock report, kit view and floorplan).
+The run ended `SIGNOFF OPEN vtu (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`. The lock check found no locked files beside the build's checkout and so had nothing to compare. Run alone in the project's working checkout at the same commit (`signoff run --only lock`), it passed 2 of 2 items. Its own steps ended `signoff: 7 passed, 0 failed` (views, the sign-off command's run, scan shift, four-state reset, clock report, kit view and floorplan).
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and bench, the RTL of every unit at full size, the constraints of both modes, synthesis, a floorplan fixed at the frozen outline, power grid, placement, scan stitching of 17 chains, a designed clock tree with every sink below the same eight stages, global and detailed routing with no router marker, antenna diodes, repair on the routed database, fill, GDS, the hand-off views with plain SDC for each mode, integration notes, and the CI checks below. In the release build setup, hold, clock insertion delay, skew and slew, the port registers' spread, IR drop, routing, antennas, LVS and DRC are met.
 
-The block is not signed off. One sign-off item is open, with its figure, cause and three attempts in `signoff/pending`:
+The block is not signed off. One sign-off item is open, with its figure, cause and four attempts in `signoff/pending`:
 
-- 60 pins over the 0.5 ns slew limit at ss (worst 1.002 ns) and 4 at tt, on nets that the eco stage's last diode round rerouted after its second repair. The worst is a header stage net whose pins stand 176 um apart and whose route carries 0.125 pF of wire (about 600 um at the flow's fitted figure), a detour through the congested header boxes. A third repair tried on a copy of the eco database after the run took the worst to 0.61 ns but left 52 pins, on config register and key builder nets that it did not change (the sixth pass's run record).
+- 8 pins over the 0.5 ns slew limit at ss (worst 0.575 ns, none at tt), on two header stage nets of two loads (`u_header_b/frame[647]` and `frame[451]`) that cross the congested header boxes. The eco stage's last repair, new in this pass, sized its fixes on wire estimates scaled by 2.5 and cleared the repeater hops, config register nets and reset synchronizer nets that the sixth pass had left (60 pins, worst 1.002 ns). The gate diodes that follow it rerouted `frame[647]` once more.
 
 Also open, outside the sign-off checks:
 
@@ -51,14 +51,15 @@ Also open, outside the sign-off checks:
 - Two mutants survive the bench (a lane-B capture of the port table in the empty position of a write slot, and the core's copy of the held request on every cycle while the synchronized toggle is 1). Neither can be told apart from the design at the ports; the fifth pass's run record gives the reasoning.
 - Found by reading the RTL, with no test: a ring reset that falls within a `clk` cycle of the core's capture of a request could apply a wrong register write, since the held request clears without a clock and the core registers are reset by `rst_n` only (the integration notes give the rule for the ring master). The ring node also treats a write as out of the crossing within three ring edges. That holds in every simulation, but a write still in the crossing at the next frame's word 3 would leave that frame accepted and never posted.
 - 396 `buf_4` cells in the header delay lines drive unread input window bits, and their source was not traced.
-- The requirements' style pass over the flow scripts, and the folding of the repeated flow code that `duplicates` lists (the reset-net unrouting of the antenna and eco stages, the detailed-route retry of the routing, antenna and eco stages, the corner setup of the repair stage and the placement hand-offs), were not done, since they change the scripts of stages that the release build ran.
+- The flow scripts' comments were cut to the requirements' style and four repeated pieces of flow code were folded in this pass. `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape), which were left since the build had started.
+- A new session that reads the final database and reroutes nets meets router stops on wires that it reads as diagonal (DRT-1010), which the eco stage's own session never met. The retry in `flow/routing.tcl` takes those nets' wires off, but on a copy of the sixth pass's database it had not converged after seven attempts (the seventh pass's run record).
 - `signoff run --release` was not run, since an item is open.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its RTL, constraints, scripts and pending list are those of `b3cfe44`, at which the release build's `make signoff` ended, and the commits after it add only documents, the run record and `runs/signoff.csv`, which that run wrote. The release is not signed off: the run ended `SIGNOFF OPEN`, with the slew item above open after three attempts.
+Release 1.0 is the commit that carries this section. Its RTL, constraints, scripts and pending list are those of `a67ac5e`, at which the release build's `make signoff` ended, and the commits after it add only documents, the run record and `runs/signoff.csv`, which that run wrote. It replaces the sixth pass's landing (`e4b3e3e`), which carried this section with that build's figures. The release is not signed off: the run ended `SIGNOFF OPEN`, with the slew item above open after four attempts, and `signoff run --release` was not run.
 
-The hand-off is what `make views` builds into `build/views` from the final database: the GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist, SPEF at the three corners, plain SDC of the functional and shift modes, the pin orders and the kit view script. The integration notes describe each view, the block's placement, power, clocks, resets and test, and what a chip team meets when it loads them. No view is committed. `make signoff` rebuilds them, with everything else, from the committed files in about five hours on 15 cores.
+The hand-off is what `make views` builds into `build/views` from the final database: the GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (written without the ports' driving cells), the final netlist, SPEF at the three corners, plain SDC of the functional and shift modes, the pin orders and the kit view script. The integration notes describe each view, the block's placement, power, clocks, resets and test, and what a chip team meets when it loads them. No view is committed. `make signoff` rebuilds them, with everything else, from the committed files in about five hours on 15 cores.
 
 ## RTL freeze
 
@@ -72,7 +73,7 @@ The test command, which CI runs:
 
 It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, and the four-state reset check. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make check-clock`, and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`).
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. On 15 cores the release build took 28 minutes from synthesis to the scan stage, 5 for the tree, 14 for global route with its repair, 34 for detailed route, 69 for the antenna stage (four detailed routes of 20 passes), 95 for the eco stage, 5 for fill, extraction and GDS, and 55 for the sign-off steps side by side, with DRC last.
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. On 15 cores the release build took 36 minutes from synthesis to the scan stage, 5 for the tree, 14 for global route with its repair, 32 for detailed route, 63 for the antenna stage (four detailed routes of 20 passes), 116 for the eco stage, 4 for fill, extraction and GDS, and 41 for the sign-off steps side by side, with DRC last.
 
 ## Layout of the repository
 
