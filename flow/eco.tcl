@@ -221,16 +221,24 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 note_paths min
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# cells beside slew, capacitance or fanout misses
-proc electrical_suspects {} {
+# pins over a slew, capacitance or fanout limit
+proc electrical_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set violators [sta::redirect_string_end]
-    set suspects {}
+    set pins {}
     foreach line [split $violators \n] {
         if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
+        if {$pin ne ""} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# cells beside slew, capacitance or fanout misses
+proc electrical_suspects {} {
+    set suspects {}
+    foreach pin [electrical_violators] {
         dict set suspects [get_full_name [get_cells -of_objects $pin]] 1
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             dict set suspects [get_full_name [get_cells -of_objects $driver]] 1
@@ -452,6 +460,65 @@ puts "eco: [llength $nets] nets over the antenna rule after the last repair: [lm
 if {[llength $nets]} {
     gate_diodes $nets $out/eco_last_gate_diodes_drc.rpt "eco last gate diodes"
     puts "antenna violations after the last gate diodes: [antenna_count]"
+}
+
+# driver step-up
+# The misses that the last repair leaves sit on short nets whose extraction
+# reads over twice the estimate, mostly coupling (u_header_b/frame[647]:
+# 68 fF and 349 ohm over 175 um, 0.57 ns from an sdfxtp_2 at ss). Their
+# drivers step up one size at a time within their family, judged on the
+# extraction's wires, and only they and their nets move.
+proc step_up_drivers {} {
+    set drivers {}
+    foreach pin [electrical_violators] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+    set steps 0
+    dict for {name net_name} $drivers {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> family size]} {
+            puts "eco step-up: $name ($master) has no larger size"
+            continue
+        }
+        set sizes {}
+        foreach candidate [get_lib_cells -quiet */${family}_*] {
+            if {[regexp "^${family}_(\\d+)\$" [get_name $candidate] -> other] && $other > $size} { lappend sizes $other }
+        }
+        foreach other [lsort -integer -unique $sizes] {
+            $inst swapMaster [[ord::get_db] findMaster ${family}_$other]
+            incr steps
+            sta::worst_slack_cmd max
+            set left 0
+            foreach pin [electrical_violators] {
+                if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} { incr left }
+            }
+            if {!$left} break
+        }
+        puts "eco step-up: $name from $master to [[$inst getMaster] getName] for $net_name"
+    }
+    return $steps
+}
+for {set round 1} {$round <= 2} {incr round} {
+    extract_corners $out/eco_step$round
+    if {![llength [electrical_violators]]} break
+    set before [cell_masters]
+    global_route -start_incremental
+    set steps [step_up_drivers]
+    puts "eco step-up round $round: $steps size steps"
+    if {!$steps} {
+        global_route -end_incremental
+        break
+    }
+    legalize_and_route $before $out/eco_step${round}_drc.rpt "eco step-up $round"
+    set nets [antenna_nets]
+    puts "eco: [llength $nets] nets over the antenna rule after step-up round $round: [lmap net $nets {$net getName}]"
+    if {[llength $nets]} {
+        gate_diodes $nets $out/eco_step${round}_gate_diodes_drc.rpt "eco step-up $round gate diodes"
+        puts "antenna violations after the step-up gate diodes: [antenna_count]"
+    }
 }
 
 write_db $out/eco.odb

@@ -19,11 +19,11 @@ proc antenna_count {} {
 
 # detailed route
 # The router can stop on pins that lost their access point to a new
-# neighbour (DRT-1231), on nets that repair did not touch. It also misreads
-# some of its own wires, with an extension at a turn, as diagonal (DRT-1010)
-# once a worker takes them in. Those nets lose their wires and the router
-# starts again. Late passes took minutes each and left the same markers, so
-# each stage sets its own pass limit.
+# neighbour (DRT-1231), on nets that repair did not touch. It also reports
+# some of its own wires as diagonal (DRT-1010) where the database holds none.
+# Those nets lose their wires and the router starts again. Late passes took
+# minutes each and left the same markers, so each stage sets its own pass
+# limit.
 proc route_until_clean {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
