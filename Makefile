@@ -147,7 +147,7 @@ $(FLOW)/antenna.odb: $(FLOW)/antenna.hash | $(FLOW)/route.odb
 	$(call run_openroad,flow/antenna.tcl,antenna)
 
 $(FLOW)/eco.hash: $(FLOW)/antenna.hash FORCE
-	$(call stamp,$< flow/eco.tcl)
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.hash | $(FLOW)/antenna.odb
 	$(call run_openroad,flow/eco.tcl,eco)

@@ -501,8 +501,21 @@ proc step_up_drivers {} {
     }
     return $steps
 }
+# extraction of a copy
+# Extraction drops the router's patches from a database written after it in
+# the same session (route stage), so each check here extracts a written copy
+# in sessions of its own.
+proc extract_copy {prefix} {
+    write_db $prefix.odb
+    foreach {corner deck} {ss max ff min} {
+        exec env EXTRACT_ODB=$prefix.odb EXTRACT_RULES=$deck EXTRACT_SPEF=${prefix}_$corner.spef \
+            openroad -exit -no_init -no_splash flow/extract.tcl >& ${prefix}_$corner.log
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+    file delete $prefix.odb
+}
 for {set round 1} {$round <= 2} {incr round} {
-    extract_corners $out/eco_step$round
+    extract_copy $out/eco_step$round
     if {![llength [electrical_violators]]} break
     set before [cell_masters]
     global_route -start_incremental
