@@ -27,7 +27,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common.sdc
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
-.PHONY: ci bench xcheck kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -247,6 +247,22 @@ bench:
 
 xcheck:
 	scripts/x_check.sh
+
+hazard:
+	scripts/hazard_check.sh
+
+# Every check of the hazard bench must fail on the wrong expectation or bad
+# input that its line of the case file passes to the bench.
+hazard-case:
+	mkdir -p build/hazard
+	line=0; \
+	while read -r name arguments; do \
+	    line=$$((line + 1)); \
+	    log=build/hazard/case_$$line.log; \
+	    if scripts/hazard_check.sh $$arguments +wrong=$$name > $$log 2>&1; then \
+	        echo "hazard bench passed a wrong expectation of $$name ($$arguments)"; exit 1; fi; \
+	    grep -m1 "^MISS $$name " $$log; \
+	done < tests/cases/hazard_wrong_expectations
 
 # the whole sign-off: flow to GDS, views, the signoff command and own checks
 .PHONY: signoff
