@@ -21,6 +21,7 @@ step flow make --no-print-directory flow-check
 step function signoff run signoff/vtu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step early signoff run signoff/vtu.toml --early build/flow/gpl.odb --out build/signoff-early
 step four_state scripts/x_check.sh
+step hazard scripts/hazard_check.sh
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
