@@ -76,7 +76,7 @@ The block's met5 straps run from its west edge to its east edge, and their ends 
    * - Run
      - Power at ss
      - Worst static IR drop at ss
-   * - release build of the seventh pass
+   * - release build of the eighth pass
      - 104.9 mW, of which 78.9 mW for the macros (an estimate)
      - 7.7 mV (0.48%) on ``VDD`` at ``u_level3/u_bank0``, 7.6 mV (0.48%) on ``VSS`` at ``u_level3/u_bank1``
 
@@ -85,7 +85,7 @@ The figures are the block's own drop from ideal sources at the strap ends. The c
 Clocks
 ------
 
-``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the release build of the seventh pass: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
+``clk`` (75 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other and must be declared so at the chip level. The specification asks for an insertion delay of at most 3.5 ns at every flop and macro clock pin, with skew of at most 0.6 ns, so that the parser and the queue manager can be clocked at the same time as the block's port registers. The figures below come from the release build of the eighth pass: every sink from ``scripts/clock_report.tcl`` with the final extraction at ss, the port registers from the sign-off command's clock check at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ Both resets can be asserted at any time without a clock. Each is released inside
    * - ``ring_rst_n`` alone
      - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core has not yet applied is dropped, lookups go on with the registers and tables as they stand
 
-Note that ``ring_rst_n`` clears the ring side's held request and handshake toggles at once, without a clock, while the core registers that a write reaches are reset by ``rst_n`` only. A ring reset that falls within a ``clk`` cycle of the core's capture of a request could therefore apply a wrong register write (address 0x0000 with data 0, which clears ``ENABLE``), and the table port's hand-off of a table write races in the same way. This was found by reading the RTL and has no test. The ring master should assert ``ring_rst_n`` only while no request is outstanding, or follow it with a core reset and write the registers again.
+Note that ``ring_rst_n`` clears the ring side's held request and handshake toggles at once, without a clock, while the core registers that a write reaches are reset by ``rst_n`` only. A ring reset that falls within a ``clk`` cycle of the core's capture of a request could therefore apply a wrong register write (address 0x0000 with data 0, which clears ``ENABLE``), and the table port's hand-off of a table write races in the same way. The hazard testbench sweeps a ring reset across the capture of a register write and of a table write, and in RTL simulation every request was dropped or applied whole. A zero-delay simulation cannot show the reset reaching the core's flops at different times, so the race is still open until a timed netlist simulation or an analysis of the reset tree closes it. The ring master should assert ``ring_rst_n`` only while no request is outstanding, or follow it with a core reset and write the registers again.
 
 The tables are not reset and hold unknown words after power-up. After both resets the ring master must write every word of the four trie levels to 0, then the port and protocol table and translation action table words that the rules reach, with XAT word 0 (the no-match action) among them, then the rules, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER``. It sets ``CONTROL.ENABLE`` (bit 0 at address 0x0000) last, and the lanes take windows from then on. After a core reset alone the tables keep their words, so the master writes the registers again and sets ``ENABLE``. A frame refused with status 3 just after ``rst_n`` is released must be sent again. The interface chapter gives the exact rules.
 
@@ -201,7 +201,7 @@ Estimates and open items
 
 The SRAM macro has a typical Liberty view only. The flow reads it at every corner with twice the cells' derate (10% against 5%), so every timing figure of a path that starts or ends at a macro is an estimate. The IR figures take 5 mW for each macro, also an estimate. The timing models carry no derate, and none of their paths passes through a macro.
 
-The block is not signed off. The release build's whole sign-off run ended ``SIGNOFF OPEN``. It met setup (+0.646 ns at ss) and hold (+0.087 ns at ff), the clock figures above, IR drop, routing, antennas, LVS and DRC, and left 8 pins over the 0.5 ns slew limit at ss (worst 0.575 ns) open, on two header stage nets. None is over the limit at tt or ff.
+The block is signed off. The release build's whole sign-off run ended ``SIGNOFF PASS`` with every check passing, among them setup (+0.646 ns at ss), hold (+0.087 ns at ff), slew (worst 0.490 ns at ss against 0.5 ns), the clock figures above, IR drop, routing, antennas, LVS and DRC, and ``signoff run --release`` passed with nothing open.
 
 The views have these limits:
 
@@ -224,7 +224,7 @@ The views of the release build were loaded as a chip team would load them, each 
    * - OpenROAD, with the kit's tech LEF and cell LEF, the SRAM LEF, the abstract and each corner's timing model and cell Liberty, a top level holding one ``vtu`` with every port taken to a top port, one session for each corner
      - linked at all three corners, 1,322 pins in the abstract and in the model (1,320 signals, ``VDD`` and ``VSS``), 2,793.58 by 1,871.36 um; 591 setup, 587 hold and 723 clock-to-output arcs at each corner, and the clock tree arcs of ``clk`` (2.27 to 2.96 ns at ss, 1.31 to 1.74 ns at tt, 0.90 to 1.18 ns at ff) and ``ring_clk`` (1.12 to 1.30, 0.64 to 0.74, 0.44 to 0.50 ns)
    * - OpenSTA, with the netlist, each mode's SDC and the ss and ff SPEF
-     - both SDC files read with no message and no other file; setup +0.65 ns at ss and hold +0.09 ns at ff in the functional mode, shift mode +6.33 ns and +0.09 ns; 8 slew violators at ss in both modes (the open item of the README), none at ff, no capacitance violator. The script's last section, a report of the worst slew nets, stopped with an error on its own argument after these figures, as it did on the sixth pass's views
+     - both SDC files read with no message and no other file; setup +0.65 ns at ss and hold +0.09 ns at ff in the functional mode, shift mode +6.33 ns and +0.09 ns; no slew, capacitance or fanout violator at ss or ff in either mode
    * - KLayout, the GDS
      - one top cell ``vtu`` of the block's size, ten SRAM instances, no 512x32 cell, no empty cell; the abstract's obstruction ends at y 1,860.72 um, as the GDS's last shape does
    * - not run
@@ -238,4 +238,4 @@ What a chip team meets when it loads them:
 * With propagated clocks the model's input hold requirements reach 2.00 ns at ss (``scan_in[8]``), so a top level with zero minimum input delay shows hold misses of 2.00, 1.19 and 0.82 ns at ss, tt and ff. The ports rest on the parser and queue manager being clocked at the block's mean arrival (see the port budgets above). With ideal clocks the tool takes the model's clock tree delay off the arcs.
 * The timing models are written without the ports' driving cells, since ``write_timing_model`` would add the clock port's driver to every arc. Against the sixth pass's models the ``ring_clk`` tree arcs are 0.31 to 0.50 ns shorter at ss and its worst input hold requirement fell from 0.56 to 0.11 ns. The ``clk`` arcs moved by about 0.1 ns, part of which comes from the new netlist.
 * Timed with the kit's own SRAM Liberty in place of the kit view, 160 more pins (``addr0`` and ``addr1``, up to 0.45 ns) break that Liberty's 0.04 ns limit.
-* 3,274 drivers have no parasitics in the SPEF. None drives a load: 2,771 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 396 ``buf_4`` cells in the header delay lines on unread input window bits.
+* 3,274 drivers have no parasitics in the SPEF (counted in the seventh pass's views and not counted again). None drives a load: 2,771 are unused ``Q_N`` outputs, 53 are tie cells, and 450 are buffers and gates on unread nets, among them 396 ``buf_4`` cells in the header delay lines on unread input window bits.

@@ -711,7 +711,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 Because the node forwards nothing after a ring reset until a frame starts, a frame cut by the reset never reaches the next node in two parts. The next node holds the words sent before the reset as a short frame, and drops them when the next ``sof`` arrives.
 
-A request that either reset cuts off is never replayed, and a register write is applied whole or not at all. A table write whose slot was taken completes and is counted even if ``ring_rst_n`` falls afterwards, and the answer of a table read whose slot was taken is then lost. A core reset cancels a table write when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and lets it complete otherwise. No table word is ever partly written.
+A request that either reset cuts off is never replayed, and a register write is applied whole or not at all. A table write whose slot was taken completes and is counted even if ``ring_rst_n`` falls afterwards, and the answer of a table read whose slot was taken is then lost. A slot counts as taken at its slot edge. A table write is dropped when ``ring_rst_n`` falls before that edge, and if ``in_b_ready`` has already been low for the slot, lane B gives up that window with no access. A core reset cancels a table write when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and lets it complete otherwise. No table word is ever partly written.
 
 ``scan_mode`` high bypasses every reset synchronizer and deselects every macro, so scan shifting leaves the tables unchanged. ``scan_en`` high shifts the scan chains and opens every clock gate. Both are low in functional mode. In shift mode ``clk`` and ``ring_clk`` both run at 20 MHz.
 

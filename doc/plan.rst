@@ -128,7 +128,7 @@ Clocks
 
 The channel is cut into 16 columns of 173 um, one for each header stage and one for the rewrite registers. A ``buf_16`` at the ``clk`` pin drives the trunk up the column gap and along the channel's centre line to the root at the middle of the core. From there an H-tree of ``clkinv_16`` stages on the centre line (root, halves, quarters) reaches an inverter for each side of every column, 32 in all. Each node drives each child with an inverter of its own. A column inverter drives the clock gates on its side, a head for the free registers there, and the heads of the outer strips whose gap lies in the column. Every branch then has a head, ``buf_16`` branch buffers and one row of leaves. The head of a gated branch is its clock gate (``sdlclkp_4``). The head of a free or strip branch is a ``clkbuf`` whose size is chosen so that its registers' mean arrival is nearest to the gated registers' mean. A branch buffer that would drive over 0.15 pF gets clones, up to six, beside the gate or at the centre of their part. A leaf is a ``clkbuf_8`` with at most 24 sinks within 150 um, and each macro clock pin has a ``clkbuf_4`` of its own. Every register and macro pin therefore sits below the same eight stages, and balance comes from the structure, not from delay stages. The strips are reached only through the gap east of each macro, so their registers and the macros' ``clk1`` pins form one branch for each macro. Skew at the macro pins counts against the half cycle of the falling-edge read.
 
-The budget below is the clock tree stage's estimate at ss on the latest path, with clock wires at 0.233 fF/um, the figure fitted to the extraction of a routed build (about 1.25 times the kit's layer average). Loads include wire. Beside it stand the stages of the latest sink of the sixth pass's release build (``u_level2/a_capture1[0]``, a strip register under level 2's south bank), read at ss with the final extraction, after the eco stage's balance.
+The budget below is the clock tree stage's estimate at ss on the latest path, with clock wires at 0.233 fF/um, the figure fitted to the extraction of a routed build (about 1.25 times the kit's layer average). Loads include wire. Beside it stand the stages of the latest sink (``u_level2/a_capture1[0]``, a strip register under level 2's south bank), read at ss with the final extraction, after the eco stage's balance, on the database of the eighth pass's trial of the eco stage, whose tree is that of the release build. The first row's measured delay includes the 0.064 ns of the ``clk`` input.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ The budget below is the clock tree stage's estimate at ss on the latest path, wi
      - 0.03 to 0.12
      - 0.45 to 0.57
      - 0.27 (``clkbuf_16``)
-     - 0.55
+     - 0.54
    * - branch buffer
      - ``buf_16``
      - 0.10 to 0.26
@@ -192,16 +192,16 @@ The budget below is the clock tree stage's estimate at ss on the latest path, wi
      -
      - 3.59
      -
-     - 3.221
+     - 3.215
 
-The measured latest sink arrives at 3.221 ns and the earliest at 2.684 ns, a skew of 0.537 ns (``scripts/clock_report.tcl`` on that build). In the seventh pass's release build, whose tree is the same, the same sink is latest at 3.215 ns and the earliest arrives at 2.685 ns, a skew of 0.530 ns. Its stages were not read one by one. The eco stage's balance made 171 resizes, and on the detailed route's extraction, before it, the sinks had spread from 2.387 to 3.345 ns in the fifth pass.
+The measured latest sink arrives at 3.215 ns and the earliest at 2.685 ns, a skew of 0.530 ns (``scripts/clock_report.tcl`` on the final extraction of the seventh pass's release build and of the eighth pass's trial; the sixth pass's gave 3.221 and 2.684 ns). The eco stage's balance made 171 resizes, and on the detailed route's extraction, before it, the sinks had spread from 2.387 to 3.345 ns in the fifth pass.
 
 The trunk and the root's two nets carry a rule of twice the width and spacing. The estimate gives a median arrival of 3.13 ns and 99% of the sinks by 3.52 ns. The rewrite registers are latest, since each rewrite gate spreads 342 flops over 290 by 420 um. The earlier shape, a trunk and channel root with the tree builder's balanced trees below a register branch and a gate root, measured 5.18 ns and 0.83 ns in the fourth pass. Consecutive stages of the header delay line stand in neighbouring columns, so their gates share at most a quarter's inverter. Hold at ff with 50 ps uncertainty binds where one flop feeds the next directly, and hold repair covers it. ``ring_clk`` enters through a ``buf_16`` at its south pin, which drives a tree of its own from the tree builder.
 
 Routing and repair
 ------------------
 
-Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route. The diodes and their reroutes break the slew limit on some two-load header nets, so the routed design is extracted again, slew and load are repaired once more with a 10% margin, and one more diode round follows. A net that still breaks the antenna rule after that already has a diode, which the repair does not add twice, so each of its gates gets a diode of its own beside it and the net is routed again. These reroutes come after the repair, so the stage ends with a last repair on a new extraction, with a 5% margin, and gate diodes for any net that it leaves over the antenna rule.
+Global routing leaves a quarter of the met1 tracks, a third of met2, a sixth of met3 and a tenth of met4 to the detailed router. Slew and load are repaired on the global routes with margins of 20%, because only the global routes show the detours of long nets around the macros, and setup and hold where they fail. The design is then routed again globally and in detail. The clock tree stage, global-route repair and repair on the routed database read wire figures fitted to the extraction of a routed build. Each layer's capacitance includes coupling, met1 and met2 take 1.55 ohm/um at ss, and the Steiner estimates take 0.202 fF/um and 1.49 ohm/um for signals and 0.233 fF/um and 0.325 ohm/um for clocks. Placement and its repair still read the kit's figures. Repair runs once more on the routed database with extracted parasitics. The nets of every cell on a path within 0.1 ns of failing, or beside a slew, capacitance or fanout miss, lose their wires, are routed globally, repaired and routed again in detail, and the rest keep their wires. Antenna diodes are then added in up to three rounds, each followed by a short detailed route. The diodes and their reroutes break the slew limit on some two-load header nets, so the routed design is extracted again, slew and load are repaired once more with a 10% margin, and one more diode round follows. A net that still breaks the antenna rule after that already has a diode, which the repair does not add twice, so each of its gates gets a diode of its own beside it and the net is routed again. These reroutes come after the repair, so the stage ends with a last repair on a new extraction, with a 5% margin, and gate diodes for any net that it leaves over the antenna rule. That repair sizes on wire estimates too, and short header nets whose extraction reads twice the estimate can stay over the slew limit. The stage therefore ends with up to two rounds of driver step-up: the design is extracted, and the driver of each net still over a slew, capacitance or fanout limit steps up one size at a time within its family until the net's pins pass on that extraction. Each round extracts a written copy in sessions of its own, since an extraction in the stage's session drops the router's patches from a database written after it.
 
 ``repair_design`` finds and sizes its misses on Steiner estimates, even where the extraction has been read: on the sixth pass's final database its count of misses followed the wire figures (69 plain, 155 scaled by 2.5) and did not change when the extraction was read after the scale. On long repeater hops and on nets that detour round the header boxes these read 2 to 2.5 times under the extraction (a 416 um hop carries 0.20 pF, against 0.08 pF estimated), so such nets stay over the limit unseen. A trial on the sixth pass's final database left 52 of its 60 slew pins that way. The last repair therefore runs with the signal wire figures scaled by 2.5, at a 5% margin. The repair after the diode rounds keeps the plain figures, since the scale found 848 misses there and rerouted 1,959 nets, whose incremental global route had not ended after 25 minutes.
 

@@ -306,3 +306,13 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers, DRC and LVS clean
      - 0.723
      - Seventh pass: slew on the routed database
+   * - eighth pass, release build from an empty ``build/``
+     - ``1361dea``
+     - ``make signoff``: SIGNOFF PASS, 29 passed, own checks 7 of 7; ``signoff run --release`` PASS, 30 passed; worst slew at ss 0.4896 ns, clock slew at tt 141.25 ps, clock insertion 3.215 ns, skew 0.530 ns
+     - +0.646
+     - 0.000
+     - +0.087 (ff)
+     - 287 gcells
+     - 0 router markers, DRC and LVS clean
+     - 0.723
+     - Eighth pass: the last slew pins and the release build

@@ -2,12 +2,12 @@ name,figure,value
 vtu,bench_classifications_per_cycle,2
 vtu,bench_latency_max_cycles,15
 vtu,bench_latency_min_cycles,15
-vtu,cell_area_um2,722612
+vtu,cell_area_um2,722617
 vtu,core_area_um2,5.12957e+06
 vtu,die_area_um2,5.22779e+06
 vtu,excepted_endpoints,4612
 vtu,exceptions,10
-vtu,hold_slack_ns,0.087484
+vtu,hold_slack_ns,0.087471
 vtu,latency_spread_cycles,0
 vtu,max_delays_ns,13.333
 vtu,period_ns,13.333
