@@ -52,7 +52,7 @@ Open, outside the sign-off checks:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its RTL, constraints, flow scripts and pending list are those of `1361dea`, at which the release build ran from its first stage to its last. The commits after it add the hazard bench with its make targets and CI step, Icarus Verilog in CI's install list, and documents, the run record and `runs/signoff.csv`, which that run wrote. None of them is an input of a flow stage or of the sign-off configuration. It replaces the seventh pass's landing (`dba905d`), which carried this section with that build's figures and was not signed off. The block is signed off: `make signoff` ended `SIGNOFF PASS` with every own check passing, and `signoff run --release` passed with nothing open.
+Release 1.0 is the commit that carries this section. Its RTL, constraints, flow scripts and pending list are those of `1361dea`, at which the release build ran from its first stage to its last. The commits after it add the hazard bench with its make targets and CI step, Icarus Verilog in CI's install list, and documents, the run record and `runs/signoff.csv`, which that run wrote. The Makefile gains only the two hazard targets, and no flow stage, constraint or sign-off input changed. It replaces the seventh pass's landing (`dba905d`), which carried this section with that build's figures and was not signed off. The block is signed off: `make signoff` ended `SIGNOFF PASS` with every own check passing, and `signoff run --release` passed with nothing open.
 
 The hand-off is what `make views` builds into `build/views` from the final database: the GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in a session of its own, without the ports' driving cells), the final netlist, SPEF at the three corners, plain SDC of the functional and shift modes, the pin orders and the kit view script. The integration notes describe each view, the block's placement, power, clocks, resets and test, and what a chip team meets when it loads them. No view is committed. `make signoff` rebuilds them, with everything else, from the committed files in about five hours on 15 cores.
 
