@@ -27,7 +27,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common.sdc
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
-.PHONY: ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+
+.PHONY: eco-rtl ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -263,6 +264,21 @@ hazard-case:
 	        echo "hazard bench passed a wrong expectation of $$name ($$arguments)"; exit 1; fi; \
 	    grep -m1 "^MISS $$name " $$log; \
 	done < tests/cases/hazard_wrong_expectations
+
+# Release 1.1: the patched copy of the RTL, from the released rtl/ and the
+# patch in eco/; rtl/ itself stays as released
+ECO := build/eco
+ECO_PATCHES := eco/ring_reset.patch
+RTL_ALL := $(wildcard rtl/*.sv)
+
+$(ECO)/rtl/patched: $(RTL_ALL) $(ECO_PATCHES)
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	for p in $(ECO_PATCHES); do patch -d $(ECO) -p0 --quiet --no-backup-if-mismatch < $$p; done
+	touch $@
+
+eco-rtl: $(ECO)/rtl/patched
 
 # the whole sign-off: flow to GDS, views, the signoff command and own checks
 .PHONY: signoff

@@ -693,7 +693,7 @@ Because a frame is four words long, each request reaches the core at least four 
 Resets and modes
 ----------------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. Each is also synchronized into the other domain to clear that side of the crossings.
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. Each is also synchronized into the other domain, where the crossing sees it only at clock edges (see `Reset domains`_).
 
 .. list-table::
    :header-rows: 1
@@ -701,17 +701,64 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Event
      - What is seen
    * - ``rst_n`` low
-     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on, every frame for the VTU is refused (status 3), and a request in the crossing is dropped.
+     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken at the fourth ``ring_clk`` edge after ``rst_n`` falls or later is refused (status 3), and one taken at the third edge may be. A request in the crossing is dropped.
    * - ``rst_n`` released
-     - The lanes stay closed until the master sets ``ENABLE``. A frame for the VTU whose word 0 is taken at one of the first two ``ring_clk`` edges after the release is still refused.
+     - The lanes stay closed until the master sets ``ENABLE``. A frame for the VTU whose word 0 is taken at one of the first four ``ring_clk`` edges after the release is still refused, and one taken at the fifth edge may be.
    * - ``ring_rst_n`` low
-     - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot. The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
+     - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot (see below). The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
    * - ``ring_rst_n`` released
      - Words taken at the first two ``ring_clk`` edges after the release are dropped. After them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts.
 
 Because the node forwards nothing after a ring reset until a frame starts, a frame cut by the reset never reaches the next node in two parts. The next node holds the words sent before the reset as a short frame, and drops them when the next ``sof`` arrives.
 
-A request that either reset cuts off is never replayed, and a register write is applied whole or not at all. A table write whose slot was taken completes and is counted even if ``ring_rst_n`` falls afterwards, and the answer of a table read whose slot was taken is then lost. A slot counts as taken at its slot edge. A table write is dropped when ``ring_rst_n`` falls before that edge, and if ``in_b_ready`` has already been low for the slot, lane B gives up that window with no access. A core reset cancels a table write when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and lets it complete otherwise. No table word is ever partly written.
+A reset of either domain, asserted or released at any instant relative to the other clock, has the outcomes below. Edges are counted from the first edge of the named clock after the reset falls.
+
+- A request is applied whole or dropped. A register write is applied at one ``clk`` edge with the address and data of its frame, and a table write at its slot edge. No reset creates a request, and a dropped request is never replayed.
+- A ring reset lets the core apply a register access at the first or second ``clk`` edge and drops it from the fourth. At the third edge either outcome occurs. A table access is taken at its slot edge on the same terms, and a slot counts as taken at its slot edge. A table write that was taken completes and is counted, and the answer of a table read that was taken is lost. When a table write is dropped after ``in_b_ready`` has gone low for its slot, lane B gives up that window with no access.
+- A core reset resets the registers at once. A read whose answer word the core loaded before ``rst_n`` fell may still complete, and every later answer is dropped, so the ring node never takes a reset or partly reset value as an answer. A dropped read clears pending and leaves the readback data and number unchanged. A core reset cancels a table write when ``rst_n`` falls more than one cycle before the edge at which the macro takes the write, and lets it complete otherwise. No table word is ever partly written.
+- Registers, tables and the readback register that a reset does not clear change only through whole requests.
+
+Reset domains
+~~~~~~~~~~~~~
+
+Each reset clears its own domain asynchronously, apart from the core end of the crossing, which has no asynchronous reset. The other domain sees each reset as a level sampled by two flops with no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared asynchronously
+     - Seen in the other domain as
+   * - ``rst_n``
+     - every ``clk`` register of the core outside the crossing (configuration registers, lanes, table port), and the synchronizer that carries it into the ``ring_clk`` domain
+     - ``core_run`` in the ring node, low after the second or third ``ring_clk`` edge, and high after the fourth or fifth edge after the release
+   * - ``ring_rst_n``
+     - every ring node register (framing, request toggle, pending, answer synchronizer, read number, readback register), and the synchronizer that carries it into the ``clk`` domain
+     - ``crossing_run`` in the configuration unit, low after the second or third ``clk`` edge, and high after the fourth or fifth edge after the release
+
+``crossing_run`` is also low while the core sees its own reset. Every path from a flop that a reset clears into a flop that it does not clear is qualified as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Qualified by
+   * - request toggle, request word (ring)
+     - held request, configuration registers, table port, write count (core)
+     - ``crossing_run`` in the access decode. A toggle change that a ring reset causes is decoded one cycle after its capture, no earlier than the edge at which ``crossing_run`` falls, so the access it starts is never applied.
+   * - configuration registers, table port (core)
+     - answer word (core)
+     - The answer toggle leaves the core one ``clk`` edge after the answer word is loaded, so a core reset that falls on that load reaches ``core_run`` no later than the toggle reaches the ring node.
+   * - answer toggle, answer word (core)
+     - readback register, read number (ring)
+     - ``core_run`` in the completion. Pending is cleared while ``core_run`` is low.
+   * - core reset
+     - ring node status and posting
+     - ``core_run`` only
+   * - either reset
+     - core end of the crossing
+     - While ``crossing_run`` is low, the core takes every posted request as answered without applying it, and a table read that is waiting for its slot answer is forgotten. Both ends of the handshake then agree when both domains run.
 
 ``scan_mode`` high bypasses every reset synchronizer and deselects every macro, so scan shifting leaves the tables unchanged. ``scan_en`` high shifts the scan chains and opens every clock gate. Both are low in functional mode. In shift mode ``clk`` and ``ring_clk`` both run at 20 MHz.
 
