@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: eco-rtl eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -279,6 +279,81 @@ $(ECO)/rtl/patched: $(RTL_ALL) $(ECO_PATCHES)
 	touch $@
 
 eco-rtl: $(ECO)/rtl/patched
+
+# the patched copy is synthesised with the released settings, for the
+# equivalence check of the ECO database
+ECO_FLOW := $(ECO)/flow
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_ROOT := $(ECO)/root
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           VTU_RTL_FILES="$(abspath $(ECO_RTL_FILES))" WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs NUM_CORES=8
+
+$(ECO_FLOW)/synth.hash: $(FLOW)/kit.hash $(ECO)/rtl/patched FORCE
+	$(call stamp,$(FLOW)/kit.hash flow/config.mk $(ECO_RTL_FILES))
+
+$(ECO_FLOW)/synth/vtu.v: $(ECO_FLOW)/synth.hash | $(KIT)/kit.done
+	@mkdir -p $(ECO_LOGS) $(dir $@)
+	$(ORFS_ECO) clean_synth > /dev/null
+	$(ORFS_ECO) synth > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
+	cp $(ECO_FLOW)/orfs/results/sky130hd/vtu/base/1_2_yosys.v $@
+	cp $(ECO_FLOW)/orfs/reports/sky130hd/vtu/base/synth_stat.txt $(ECO_FLOW)/synth_stat.txt
+
+# ECO stage on the released final database, which it only reads
+$(ECO_FLOW)/eco.hash: $(FLOW)/final.hash FORCE
+	$(call stamp,$< eco/ring_reset.patch flow/ring_eco.tcl flow/routing.tcl flow/corners.tcl flow/common.tcl)
+
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash | $(FLOW)/final.odb
+	@mkdir -p $(ECO_LOGS)
+	$(OPENROAD) flow/ring_eco.tcl > $(ECO_LOGS)/ring_eco.log 2>&1 || { grep -v ORD-2011 $(ECO_LOGS)/ring_eco.log | tail -20; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/ring_eco.log
+
+# The released finish and view scripts name build/flow and build/views, so
+# they run from a folder whose build/ points at the ECO's outputs.
+$(ECO_ROOT)/build/flow:
+	mkdir -p $(ECO_ROOT)/build $(ECO)/views
+	for name in flow constraints floorplan; do ln -sfn $(CURDIR)/$$name $(ECO_ROOT)/$$name; done
+	ln -sfn $(CURDIR)/$(ECO_FLOW) $(ECO_ROOT)/build/flow
+	ln -sfn $(CURDIR)/$(KIT) $(ECO_ROOT)/build/kit
+	ln -sfn $(CURDIR)/$(ECO)/views $(ECO_ROOT)/build/views
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.odb | $(ECO_ROOT)/build/flow
+	cd $(ECO_ROOT) && $(OPENROAD) flow/finish.tcl > $(CURDIR)/$(ECO_LOGS)/final.log 2>&1 || { tail -20 $(CURDIR)/$(ECO_LOGS)/final.log; exit 1; }
+	for corner in ss:max ff:min; do \
+	    EXTRACT_ODB=$@ EXTRACT_RULES=$${corner#*:} EXTRACT_SPEF=$(ECO_FLOW)/final_$${corner%:*}.spef \
+	        $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/extract_$${corner%:*}.log 2>&1 || { tail -20 $(ECO_LOGS)/extract_$${corner%:*}.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    TIMING_ODB=$@ TIMING_SPEF=$(ECO_FLOW)/final TIMING_MODE=$$mode TIMING_REPORT=$(ECO_FLOW)/final_$$mode.rpt \
+	        $(OPENROAD) flow/timing.tcl > $(ECO_LOGS)/final_$$mode.log 2>&1 || { tail -20 $(ECO_LOGS)/final_$$mode.log; exit 1; }; \
+	    head -5 $(ECO_FLOW)/final_$$mode.rpt; \
+	done
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/stream.py
+	klayout -zz -rd tech=$(KIT)/sky130hd/sky130hd.lyt -rd def_file=$(ECO_FLOW)/final.def \
+	    -rd lef_paths="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd top=vtu -rd out=$@ \
+	    -r flow/stream.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -3 $(ECO_LOGS)/gds.log
+
+$(ECO)/views/vtu.lef: $(ECO_FLOW)/final.gds flow/views.tcl flow/corners.tcl $(SDC) $(PIN_ORDERS) flow/kit_view.tcl | $(ECO_ROOT)/build/flow
+	rm -rf $(ECO)/views/*
+	cp $(ECO_FLOW)/final.gds $(ECO)/views/vtu.gds
+	cp $(PIN_ORDERS) flow/kit_view.tcl $(ECO)/views/
+	cd $(ECO_ROOT) && for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(CURDIR)/$(ECO_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cd $(ECO_ROOT) && for mode in func shift; do \
+	    VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(CURDIR)/$(ECO_LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	cd $(ECO_ROOT) && $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views.log 2>&1 || { tail -20 $(CURDIR)/$(ECO_LOGS)/views.log; exit 1; }
+
+eco-synth: $(ECO_FLOW)/synth/vtu.v
+eco-stage: $(ECO_FLOW)/eco.odb
+eco-final: $(ECO_FLOW)/final.odb
+eco-gds: $(ECO_FLOW)/final.gds
+eco-views: $(ECO)/views/vtu.lef
 
 # the whole sign-off: flow to GDS, views, the signoff command and own checks
 .PHONY: signoff

@@ -79,3 +79,32 @@ reason = "its flops clear asynchronously on the reset pin, which the mutant netl
 what = "constant_output"
 names = ["out_a_len_delta[0]", "out_a_len_delta[1]", "out_b_len_delta[0]", "out_b_len_delta[1]"]
 reason = "every edit adds or removes whole 4-byte tags, so the two low bits of the signed length change are always 0"
+
+# the ECO starts from the released final database and changes only what the
+# patch names; see the run record of the ring-reset ECO for the counts
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met5"]
+except = ["u_config/core_run_sync*", "u_config/ring_run_sync*", "u_config/eco_*", "u_config/answer_toggle*", "u_config/answer_state*", "u_config/_8595_", "u_ring_node/core_run_sync*", "u_ring_node/eco_*", "FILLER*"]
+reason = "the patch adds six synchronizer flops, the answer sender and eight gates, removes the clear gate of the core end, renames the released answer flop to answer_state, and the fill is placed again around the new cells"
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
