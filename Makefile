@@ -225,10 +225,13 @@ check-floorplan-case:
 check-kit:
 	tclsh scripts/check_kit_view.tcl $(KIT) $(FLOW)/synth/vtu.v $(PLACED)
 
+FLOORPLAN_LOG ?= $(LOGS)/check_floorplan.log
+
 check-floorplan:
-	PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
-	    || { grep -v ORD-2011 $(LOGS)/check_floorplan.log | tail -20; exit 1; }
-	@grep -v ORD-2011 $(LOGS)/check_floorplan.log | grep -v "^OpenROAD\|^Features\|^This program\|^Components"
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	PLACED_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1 \
+	    || { grep -v ORD-2011 $(FLOORPLAN_LOG) | tail -20; exit 1; }
+	@grep -v ORD-2011 $(FLOORPLAN_LOG) | grep -v "^OpenROAD\|^Features\|^This program\|^Components"
 
 # The run through global placement stops on an unconstrained endpoint, a name
 # in the constraints that matches nothing, an illegal macro or a floating

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/scan
+out=${SCAN_OUT:-build/scan}
 database=${SCAN_DB:-build/flow/scan.odb}
 chains=${SCAN_CHAINS:-$(dirname "$database")/scan_chains.txt}
 netlist=$out/$(basename "$database" .odb).v
