@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck hazard hazard-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case reset-race reset-race-released reset-race-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -268,11 +268,45 @@ hazard-case:
 	    grep -m1 "^MISS $$name " $$log; \
 	done < tests/cases/hazard_wrong_expectations
 
-# Release 1.1: the patched copy of the RTL, from the released rtl/ and the
-# patch in eco/; rtl/ itself stays as released
+# the hazard bench and the four-state check on the patched copy
+hazard-eco: eco-rtl
+	DESIGN=eco/design.json OUT=build/hazard_eco scripts/hazard_check.sh
+
+xcheck-eco: eco-rtl
+	DESIGN=eco/design.json OUT=build/xcheck_eco scripts/x_check.sh
+
+# Reset race: each reset brought to each group of flops at its own instant.
+# The patched copy must pass, and the released rtl/ must show a request
+# applied with other data or to another address.
+reset-race: eco-rtl
+	DESIGN=eco/design.json OUT=build/reset_race/eco scripts/reset_race.sh
+
+reset-race-released:
+	mkdir -p build/reset_race
+	if OUT=build/reset_race/released scripts/reset_race.sh > build/reset_race/released.log 2>&1; then \
+	    echo "released RTL passed the reset-race bench"; exit 1; fi
+	grep -h "^MISS \(whole\|others\|answer\) " build/reset_race/released/run_*.log | head -6 | grep "^MISS"
+
+# Every check of the reset-race bench must fail on the wrong expectation that
+# its line of the case file passes to the bench.
+reset-race-case: eco-rtl
+	mkdir -p build/reset_race/case
+	line=0; \
+	while read -r name arguments; do \
+	    line=$$((line + 1)); \
+	    log=build/reset_race/case/case_$$line.log; \
+	    if DESIGN=eco/design.json OUT=build/reset_race/case/run_$$line scripts/reset_race.sh $$arguments +wrong=$$name > $$log 2>&1; then \
+	        echo "reset-race bench passed a wrong expectation of $$name ($$arguments)"; exit 1; fi; \
+	    grep -m1 "^MISS $$name " $$log; \
+	done < tests/cases/reset_race_wrong_expectations
+
+# Release 1.1: the patched copies of the RTL and of the bench, from the
+# released rtl/ and tb/ and the patches in eco/; rtl/ and tb/ stay as released
 ECO := build/eco
 ECO_PATCHES := eco/ring_reset.patch
+ECO_BENCH_PATCHES := eco/bench.patch
 RTL_ALL := $(wildcard rtl/*.sv)
+TB_ALL := $(wildcard tb/*.sv)
 
 $(ECO)/rtl/patched: $(RTL_ALL) $(ECO_PATCHES)
 	rm -rf $(ECO)/rtl
@@ -281,7 +315,16 @@ $(ECO)/rtl/patched: $(RTL_ALL) $(ECO_PATCHES)
 	for p in $(ECO_PATCHES); do patch -d $(ECO) -p0 --quiet --no-backup-if-mismatch < $$p; done
 	touch $@
 
-eco-rtl: $(ECO)/rtl/patched
+$(ECO)/tb/patched: $(TB_ALL) $(ECO_BENCH_PATCHES)
+	rm -rf $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r tb $(ECO)/tb
+	for p in $(ECO_BENCH_PATCHES); do patch -d $(ECO) -p0 --quiet --no-backup-if-mismatch < $$p; done
+	touch $@
+
+eco-rtl: $(ECO)/rtl/patched $(ECO)/tb/patched
+
+eco-tb: $(ECO)/tb/patched
 
 # the patched copy is synthesised with the released settings, for the
 # equivalence check of the ECO database

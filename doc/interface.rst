@@ -701,9 +701,9 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Event
      - What is seen
    * - ``rst_n`` low
-     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken at the fourth ``ring_clk`` edge after ``rst_n`` falls or later is refused (status 3), and one taken at the third edge may be. A request in the crossing is dropped.
+     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken from the fourth ``ring_clk`` edge after ``rst_n`` falls up to the fourth edge after its release is refused (status 3). One taken at the third edge after the fall or at the fifth after the release may be refused, and one taken earlier or later is not refused for the reset. A request in the crossing is dropped.
    * - ``rst_n`` released
-     - The lanes stay closed until the master sets ``ENABLE``. A frame for the VTU whose word 0 is taken at one of the first four ``ring_clk`` edges after the release is still refused, and one taken at the fifth edge may be.
+     - The lanes stay closed until the master sets ``ENABLE``. Frames for the VTU are refused up to the fourth ``ring_clk`` edge after the release, as above, so a reset shorter than two ``ring_clk`` cycles may refuse no frame.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot (see below). The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
    * - ``ring_rst_n`` released

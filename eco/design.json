@@ -47,8 +47,8 @@
   "bench": {
     "top": "vtu_tb",
     "files": [
-      "tb/vtu_model.sv",
-      "tb/vtu_tb.sv"
+      "build/eco/tb/vtu_model.sv",
+      "build/eco/tb/vtu_tb.sv"
     ],
     "inc": [],
     "data": [],

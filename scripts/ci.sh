@@ -22,6 +22,9 @@ step function signoff run signoff/vtu.toml --only lock,design,bench,coverage,mut
 step early signoff run signoff/vtu.toml --early build/flow/gpl.odb --out build/signoff-early
 step four_state scripts/x_check.sh
 step hazard scripts/hazard_check.sh
+step reset_race make --no-print-directory reset-race
+step hazard_eco make --no-print-directory hazard-eco
+step four_state_eco make --no-print-directory xcheck-eco
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
