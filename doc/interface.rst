@@ -701,13 +701,13 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - Event
      - What is seen
    * - ``rst_n`` low
-     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken from the fourth ``ring_clk`` edge after ``rst_n`` falls up to the fourth edge after its release is refused (status 3). One taken at the third edge after the fall or at the fifth after the release may be refused, and one taken earlier or later is not refused for the reset. A request in the crossing is dropped.
+     - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken from the fourth ``ring_clk`` edge after ``rst_n`` falls up to the fourth edge after its release is refused (status 3). One taken at the third edge after the fall or at the fifth after the release may be refused, and one taken earlier or later is not refused for the reset. A request in the crossing is dropped. When a pulse shorter than one ``clk`` period ends before the core has seen it, a register write that is already in the decode may instead be applied whole at the third ``clk`` edge.
    * - ``rst_n`` released
      - The lanes stay closed until the master sets ``ENABLE``. Frames for the VTU are refused up to the fourth ``ring_clk`` edge after the release, as above, so a reset shorter than two ``ring_clk`` cycles may refuse no frame.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot (see below). The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
    * - ``ring_rst_n`` released
-     - Words taken at the first two ``ring_clk`` edges after the release are dropped. After them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts.
+     - Words taken at the first two ``ring_clk`` edges after the release are dropped, and a word taken at the third edge may be. After them, words are neither decoded nor forwarded until the first word with ``sof``, where framing restarts.
 
 Because the node forwards nothing after a ring reset until a frame starts, a frame cut by the reset never reaches the next node in two parts. The next node holds the words sent before the reset as a short frame, and drops them when the next ``sof`` arrives.
 
@@ -730,13 +730,13 @@ Each reset clears its own domain asynchronously, apart from the core end of the 
      - Cleared asynchronously
      - Seen in the other domain as
    * - ``rst_n``
-     - every ``clk`` register of the core outside the crossing (configuration registers, lanes, table port), and the synchronizer that carries it into the ``ring_clk`` domain
+     - the configuration registers, the lanes' valid and ready flops, the table port's slot counter, and the synchronizer that carries it into the ``ring_clk`` domain
      - ``core_run`` in the ring node, low after the second or third ``ring_clk`` edge, and high after the fourth or fifth edge after the release
    * - ``ring_rst_n``
-     - every ring node register (framing, request toggle, pending, answer synchronizer, read number, readback register), and the synchronizer that carries it into the ``clk`` domain
+     - the ring node's framing, request toggle, pending, answer synchronizer, read number and readback register, and the synchronizer that carries it into the ``clk`` domain
      - ``crossing_run`` in the configuration unit, low after the second or third ``clk`` edge, and high after the fourth or fifth edge after the release
 
-``crossing_run`` is also low while the core sees its own reset. Every path from a flop that a reset clears into a flop that it does not clear is qualified as follows.
+``crossing_run`` also falls after the second or third ``clk`` edge after ``rst_n`` falls, and rises after the second edge after the core's own reset synchronizer releases. It is low, in addition, while ``core_run`` of the ring node, sampled by two more ``clk`` flops, is low. Every path from a flop that a reset clears into a flop that it does not clear is qualified as follows.
 
 .. list-table::
    :header-rows: 1
@@ -756,6 +756,15 @@ Each reset clears its own domain asynchronously, apart from the core end of the 
    * - core reset
      - ring node status and posting
      - ``core_run`` only
+   * - ``core_run`` (ring)
+     - core end of the crossing
+     - Two ``clk`` flops in ``crossing_run``. A request that the ring node posted before it saw a core reset reaches the decode no earlier than the edge at which that level falls, so it is dropped like any other, and the node finds nothing outstanding when it accepts frames again, even after a reset shorter than one ``ring_clk`` cycle.
+   * - table port's slot counter (core)
+     - answer state, ``table_issued``, answer word (core)
+     - A core reset just before a slot or answer edge can leave the answer state or ``table_issued`` unsettled. Both are overwritten while ``crossing_run`` is low, which follows one or two edges later, and the ring node has seen ``core_run`` fall before the answer toggle can change.
+   * - table port's slot counter (core)
+     - macro select (core)
+     - The select flop has a whole ``clk`` cycle to settle before the macro samples it, so a table write is whole or cancelled.
    * - either reset
      - core end of the crossing
      - While ``crossing_run`` is low, the core takes every posted request as answered without applying it, and a table read that is waiting for its slot answer is forgotten. Both ends of the handshake then agree when both domains run.

@@ -1,18 +1,54 @@
+diff -ru rtl/vtu.sv rtl/vtu.sv
+--- rtl/vtu.sv
++++ rtl/vtu.sv
+@@ -46,6 +46,7 @@
+   logic                              ring_rst_sync_n;
+   logic                              core_rst_ring_n;
+   logic                              ring_rst_core_n;
++  logic                              node_core_run;
+ 
+   // ring crossing
+   logic                              request_toggle;
+@@ -199,6 +200,7 @@
+     .ring_clk(ring_clk),
+     .ring_rst_n(ring_rst_sync_n),
+     .core_rst_ring_n(core_rst_ring_n),
++    .core_run(node_core_run),
+     .ring_in_valid(ring_in_valid),
+     .ring_in_sof(ring_in_sof),
+     .ring_in_data(ring_in_data),
+@@ -217,6 +219,7 @@
+     .clk(clk),
+     .rst_n(core_rst_n),
+     .ring_rst_core_n(ring_rst_core_n),
++    .node_core_run(node_core_run),
+     .request_toggle(request_toggle),
+     .request_write(request_write),
+     .request_address(request_address),
 diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
 --- rtl/vtu_config.sv
 +++ rtl/vtu_config.sv
-@@ -29,7 +29,9 @@
+@@ -2,6 +2,7 @@
+   input  logic                                clk,
+   input  logic                                rst_n,
+   input  logic                                ring_rst_core_n,
++  input  logic                                node_core_run,
+   input  logic                                request_toggle,
+   input  logic                                request_write,
+   input  logic [15:0]                         request_address,
+@@ -29,7 +30,10 @@
  
    import vtu_pkg::*;
  
 -  logic        clear_n;
 +  logic [1:0]  core_run_sync;
 +  logic [1:0]  ring_run_sync;
++  logic [1:0]  node_run_sync;
 +  logic        crossing_run;
    logic        request_sync;
    logic        request_seen;
    logic        request_arrived;
-@@ -37,6 +39,7 @@
+@@ -37,6 +41,7 @@
    logic [15:0] held_address;
    logic [31:0] held_data;
    logic        request_waiting;
@@ -20,7 +56,7 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
    logic        hit_control;
    logic        hit_write_count;
    logic        hit_info;
-@@ -54,12 +57,23 @@
+@@ -54,12 +59,28 @@
    logic [15:0] write_count;
    logic [31:0] register_read_data;
  
@@ -33,12 +69,17 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
 +  // through its clk-domain synchronizer. While either level shows a reset, no
 +  // access is applied or answered and the core takes every posted request as
 +  // answered without applying it.
++  // The ring node's own view of the core reset comes back as a third level,
++  // so that a request that the node posted before it saw a short core reset
++  // is dropped like any other, and the node finds nothing outstanding once
++  // it accepts frames again.
 +  always_ff @(posedge clk) begin
 +    core_run_sync <= {core_run_sync[0], rst_n};
 +    ring_run_sync <= {ring_run_sync[0], ring_rst_core_n};
++    node_run_sync <= {node_run_sync[0], node_core_run};
 +  end
 +
-+  assign crossing_run = core_run_sync[1] & ring_run_sync[1];
++  assign crossing_run = core_run_sync[1] & ring_run_sync[1] & node_run_sync[1];
  
    vtu_sync u_request_sync (
      .clk   (clk),
@@ -47,7 +88,7 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
      .d     (request_toggle),
      .q     (request_sync)
    );
-@@ -67,26 +81,21 @@
+@@ -67,26 +88,21 @@
    // The held request is captured into core registers in the cycle that its
    // toggle comes out of the synchronizer, and the access decodes the copy one
    // cycle later, so that no core path starts at a ring register but for the
@@ -84,7 +125,7 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
  
    // address decode
    assign hit_control = held_address == ADDRESS_CONTROL;
-@@ -174,13 +183,17 @@
+@@ -174,13 +190,17 @@
    assign table_done = table_answered && table_issued;
    assign answer_done = register_access || (table_taken && held_write) || table_done;
  
@@ -106,7 +147,7 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
        end
        if (table_taken && !held_write) begin
          table_issued <= 1'b1;
-@@ -188,6 +201,7 @@
+@@ -188,6 +208,7 @@
          table_issued <= 1'b0;
        end
      end
@@ -117,13 +158,20 @@ diff -ru rtl/vtu_config.sv rtl/vtu_config.sv
 diff -ru rtl/vtu_ring_node.sv rtl/vtu_ring_node.sv
 --- rtl/vtu_ring_node.sv
 +++ rtl/vtu_ring_node.sv
-@@ -18,7 +18,8 @@
+@@ -2,6 +2,7 @@
+   input  logic        ring_clk,
+   input  logic        ring_rst_n,
+   input  logic        core_rst_ring_n,
++  output logic        core_run,
+   input  logic        ring_in_valid,
+   input  logic        ring_in_sof,
+   input  logic [15:0] ring_in_data,
+@@ -18,7 +19,7 @@
  
    import vtu_pkg::*;
  
 -  logic        clear_n;
 +  logic [1:0]  core_run_sync;
-+  logic        core_run;
    logic        word_start;
    logic        word_next;
    logic        node_hit;

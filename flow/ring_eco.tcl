@@ -165,6 +165,13 @@ proc reaches {iterm target} {
     return 0
 }
 
+# ring node's view of the core reset, which the core samples too
+set answer_first {u_ring_node/u_answer_sync/first_stage$_DFF_PN0_}
+set pending {u_ring_node/pending$_DFFE_PN0P_}
+set core_rst_ring [$block findNet core_rst_ring_n]
+if {$core_rst_ring eq "NULL"} { error "eco: no net core_rst_ring_n" }
+set ring_core_run [add_sync u_ring_node/core_run_sync $answer_first $core_rst_ring $answer_first]
+
 # configuration unit: the crossing's clear becomes a constant high, the run
 # levels qualify the access decode, and the answer toggle is sent one edge
 # after its word
@@ -201,10 +208,12 @@ attach $tie LO $clear_low
 
 set core_run [add_sync u_config/core_run_sync $seen $core_rst $seen]
 set ring_run [add_sync u_config/ring_run_sync $seen $ring_rst_core $seen]
+set node_run [add_sync u_config/node_run_sync $seen $ring_core_run $seen]
 set crossing_run [new_net u_config/crossing_run]
-set run_gate [add_cell and2_1 u_config/eco_crossing_run $seen]
+set run_gate [add_cell and3_1 u_config/eco_crossing_run $seen]
 attach $run_gate A $core_run
 attach $run_gate B $ring_run
+attach $run_gate C $node_run
 attach $run_gate X $crossing_run
 
 # the request is waiting on the xor of the seen request and the answer state
@@ -251,16 +260,11 @@ attach $state_mux X $state_next
 qualify_input $issued D and2_1 u_config/eco_table_issued_next $crossing_run u_config/table_issued_next
 
 # ring node: the core reset reaches the crossing only through core_run
-set answer_first {u_ring_node/u_answer_sync/first_stage$_DFF_PN0_}
-set pending {u_ring_node/pending$_DFFE_PN0P_}
-set core_rst_ring [$block findNet core_rst_ring_n]
-if {$core_rst_ring eq "NULL"} { error "eco: no net core_rst_ring_n" }
 set ring_clear_driver [logic_driver [pin_net $pending RESET_B]]
 expect_master [$ring_clear_driver getName] inv_*
 set ring_clear_gate [[[[$ring_clear_driver findITerm A] getNet] getFirstOutput] getInst]
 expect_master [$ring_clear_gate getName] nand2_*
 
-set ring_core_run [add_sync u_ring_node/core_run_sync $answer_first $core_rst_ring $answer_first]
 set status_pins {}
 foreach iterm [$core_rst_ring getITerms] {
     if {[$iterm isOutputSignal]} continue

@@ -62,6 +62,11 @@ from = ["u_config.answer_toggle", "u_ring_node.request_toggle"]
 reason = "request and answer toggles of the ring handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_run_sync"]
+reason = "the ring node's view of the core reset, returned to the core's crossing as a level"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.answer_data"]
 reason = "answer word held until the answer toggle has crossed"
