@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case reset-race reset-race-released reset-race-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -268,12 +268,26 @@ hazard-case:
 	    grep -m1 "^MISS $$name " $$log; \
 	done < tests/cases/hazard_wrong_expectations
 
-# the hazard bench and the four-state check on the patched copy
+# the hazard bench and the four-state check on the patched copy, the hazard
+# bench as eco/bench.patch leaves it
 hazard-eco: eco-rtl
-	DESIGN=eco/design.json OUT=build/hazard_eco scripts/hazard_check.sh
+	DESIGN=eco/design.json BENCH_DIR=$(ECO)/tb OUT=build/hazard_eco scripts/hazard_check.sh
 
 xcheck-eco: eco-rtl
 	DESIGN=eco/design.json OUT=build/xcheck_eco scripts/x_check.sh
+
+# the wrong expectations of hazard-case, on the patched copy and bench
+hazard-eco-case: eco-rtl
+	mkdir -p build/hazard_eco/case
+	line=0; \
+	while read -r name arguments; do \
+	    line=$$((line + 1)); \
+	    log=build/hazard_eco/case/case_$$line.log; \
+	    if DESIGN=eco/design.json BENCH_DIR=$(ECO)/tb OUT=build/hazard_eco/case/run_$$line \
+	        scripts/hazard_check.sh $$arguments +wrong=$$name > $$log 2>&1; then \
+	        echo "hazard bench passed a wrong expectation of $$name ($$arguments) on the patched copy"; exit 1; fi; \
+	    grep -m1 "^MISS $$name " $$log; \
+	done < tests/cases/hazard_wrong_expectations
 
 # Reset race: each reset brought to each group of flops at its own instant.
 # The patched copy must pass, and the released rtl/ must show a request

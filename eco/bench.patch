@@ -26,19 +26,22 @@
    endfunction
  
    function automatic void readback_candidates();
-@@ -939,8 +943,9 @@
+@@ -939,9 +943,11 @@
      bit enabled;
      address = frame_address;
      data = {frame_high, ring_driven.data};
 -    // a request cut off by a core reset between its word 0 and its crossing is dropped
 -    if (!rst_n || core_reset_asserted_at > frame_started_at) begin
+-      if (frame_command == COMMAND_READ) begin
 +    // a request cut off by a core reset between its word 0 and its crossing is dropped, and so is one whose word 0
 +    // was taken in the first three edges after rst_n fell, while the ring side still sees the core reset at word 3
 +    if (!rst_n || core_reset_asserted_at > frame_started_at - 3 * ring_period_ns - 1.0 && core_release_edges <= 4) begin
-       if (frame_command == COMMAND_READ) begin
++      // a read is numbered only if it is posted, and the ring side posts nothing at an edge where it must refuse
++      if (frame_command == COMMAND_READ && !(core_fall_edges >= 4 && core_release_edges <= 4)) begin
          read_count++;
        end
-@@ -1188,8 +1193,11 @@
+       return;
+@@ -1188,8 +1194,11 @@
        @(posedge ring_clk);
        ring_reset_at_edge = ring_rst_n;
        // core reset as the ring side sees it
@@ -51,7 +54,7 @@
        #1;
        ring_tick();
      end
-@@ -1248,8 +1256,9 @@
+@@ -1248,8 +1257,9 @@
    // resets
    function automatic void core_reset_asserted();
      core_reset_asserted_at = $realtime;
@@ -62,3 +65,89 @@
      for (int lane = 0; lane < 2; lane++) expected[lane].delete();
      for (int i = 0; i < table_queue.size(); i++)
        if (table_queue[i].slot < 0 || table_queue[i].slot > edges) begin
+@@ -2507,6 +2517,7 @@
+     // rst_n alone: in mid-traffic, after odd and even request counts, in a request's crossing, and on a table write
+     task run_core_reset();
+       logic [31:0] value;
++      ring_frame cut;
+       setup_tables(16, 256);
+       open_lanes();
+       start_traffic(TRAFFIC_RULES, 100, 100);
+@@ -2529,8 +2540,8 @@
+         release_core_reset();
+         for (int p = 28; p < 32; p++) saved_default[p] = 0;
+         // a frame in the first ring cycles after the release, then the reset values
+-        // odd rounds hold word 0 of the first frame back to the third ring_clk edge after the release, which is
+-        // the first edge that must accept it
++        // odd rounds hold word 0 of the first frame back to the third ring_clk edge after the release, which may
++        // still be refused
+         if (round % 2 == 1) wait_ring(2);
+         ring_read(ADDRESS_WRITE_COUNT, value);
+         ring_read(ADDRESS_CONTROL, value);
+@@ -2543,6 +2554,29 @@
+         wait_cycles(100);
+       end
+ 
++      // a read whose word 0 is taken at the first ring_clk edge after rst_n falls is accepted, but its word 3 comes
++      // after the ring side has seen the reset, so it is neither posted nor numbered
++      ring_idle();
++      next_ring_tick();
++      cut = make_frame(COMMAND_READ, VTU_NODE, ADDRESS_CONTROL, 0);
++      queue_frame(cut, 4);
++      assert_core_reset();
++      wait_done(cut);
++      frames.delete(cut.id);
++
++      // the release falls early in a ring_clk cycle and word 0 of a read is taken at the fourth edge after it, the
++      // last edge that must refuse it, so a release seen half a ring_clk cycle early accepts the read there
++      wait_cycles(random.between(2, 8));
++      next_ring_tick();
++      #(offset(12));
++      release_core_reset();
++      for (int p = 28; p < 32; p++) saved_default[p] = 0;
++      wait_ring(3);
++      ring_read(ADDRESS_CONTROL, value);
++      restore_registers();
++      open_lanes();
++      wait_cycles(100);
++
+       stop_traffic();
+       start_traffic(TRAFFIC_RULES, 60, 60);
+       for (int t = 0; t < TABLES; t++) cut_table_writes(t, 200 + 14 * t);
+--- tb/vtu_hazard_tb.sv
++++ tb/vtu_hazard_tb.sv
+@@ -789,11 +789,17 @@
+     move_at_shared_edge(1'b1, 1'b0, 1'b0, edge_order);
+     watch_closed = 1'b1;
+     check_cleared();
+-    outgoing = {frame(COMMAND_WRITE, NODE, PORT_DEFAULT + 16'd11, 32'h0011_0111), frame(COMMAND_WRITE, OTHER_NODE, 16'h1234, 32'h5678_9ABC)};
++
++    // the ring side sees the core reset from the third or fourth ring_clk edge after rst_n falls, so the first
++    // frame, whose word 0 is taken at the first or second, is not refused, and the third frame is
++    outgoing = {frame(COMMAND_WRITE, NODE, PORT_DEFAULT + 16'd11, 32'h0011_0111), frame(COMMAND_WRITE, OTHER_NODE, 16'h1234, 32'h5678_9ABC),
++                frame(COMMAND_WRITE, NODE, PORT_DEFAULT + 16'd11, 32'h0011_0112)};
+     send_frames();
+-    check("refused", replies.size() == 2 && status(replies[0]) == (flip("refused") ? ACCEPTED : REFUSED),
+-          $sformatf("write during rst_n low: %0d frames out, status %0d", replies.size(), status(replies[0])));
+-    got = replies.size() == 2 ? replies[1] : 64'hx;
++    check("refused", replies.size() == 3 && status(replies[0]) == (flip("refused") ? REFUSED : ACCEPTED),
++          $sformatf("write taken just after rst_n fell: %0d frames out, status %0d", replies.size(), status(replies[0])));
++    check("refused", replies.size() == 3 && status(replies[2]) == (flip("refused") ? ACCEPTED : REFUSED),
++          $sformatf("write during rst_n low: %0d frames out, status %0d", replies.size(), status(replies[2])));
++    got = replies.size() == 3 ? replies[1] : 64'hx;
+     check("forward", got === (outgoing[1] ^ (flip("forward") ? 64'h1 : 64'h0)),
+           $sformatf("frame for another node went in as %016h and came out as %016h during rst_n low", outgoing[1], got));
+     move_at_shared_edge(1'b1, 1'b0, 1'b1, edge_order);
+@@ -809,11 +815,7 @@
+     check("refused", replies.size() == 2 && status(replies[0]) == (flip("refused") ? ACCEPTED : REFUSED),
+           $sformatf("frame at the first edge after the release: %0d frames out, status %0d", replies.size(), status(replies[0])));
+     got = replies.size() == 2 ? replies[1] : 64'hx;
+-    if (edge_order == MOVE_AFTER || status(got) != ACCEPTED) begin
+-      check("refused", status(got) == REFUSED, $sformatf("frame at the second edge after the release has status %0d", status(got)));
+-    end else begin
+-      model_write(PORT_DEFAULT + 16'd12, 32'h0012_0222);
+-    end
++    check("refused", status(got) == REFUSED, $sformatf("frame at the second edge after the release has status %0d", status(got)));
+     repeat (4) @(negedge ring_clk);
+     check_reset_values();
+     compare_model("reset_value", PORT_DEFAULT + 16'd11);

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 design=${DESIGN:-design.json}
 out=${OUT:-build/hazard}
+bench=${BENCH_DIR:-tb}
 mkdir -p "$out"
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -17,8 +18,9 @@ rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
 for file in $rtl; do
   [ -f "$file" ] || { echo "missing RTL file $file (from $design)"; exit 1; }
 done
+[ -f "$bench/vtu_hazard_tb.sv" ] || { echo "missing bench $bench/vtu_hazard_tb.sv"; exit 1; }
 iverilog -g2012 -o "$out/vtu_hazard.vvp" -DFUNCTIONAL -DUNIT_DELAY=#1 -s vtu_hazard_tb \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/sram_model.v" $rtl tb/vtu_hazard_tb.sv \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/sram_model.v" $rtl "$bench/vtu_hazard_tb.sv" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 # clk and ring_clk stay at the nominal 3.75 to 1, and case 2 runs at four ring
