@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case reset-race-echo-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -300,6 +300,23 @@ reset-race-released:
 	if OUT=build/reset_race/released scripts/reset_race.sh > build/reset_race/released.log 2>&1; then \
 	    echo "released RTL passed the reset-race bench"; exit 1; fi
 	grep -h "^MISS \(whole\|others\|answer\) " build/reset_race/released/run_*.log | head -6 | grep "^MISS"
+
+# The write-after-read case must fail on the patched copy once the ring
+# node's core_run is taken out of crossing_run again.
+NO_ECHO := build/reset_race/no_echo
+
+reset-race-echo-case: eco-rtl
+	rm -rf $(NO_ECHO)
+	mkdir -p $(NO_ECHO)
+	cp -r $(ECO)/rtl $(NO_ECHO)/rtl
+	sed -i 's/^\( *assign crossing_run = core_run_sync\[1\] & ring_run_sync\[1\]\) & node_run_sync\[1\];/\1;/' $(NO_ECHO)/rtl/vtu_config.sv
+	grep -q "assign crossing_run = core_run_sync\[1\] & ring_run_sync\[1\];" $(NO_ECHO)/rtl/vtu_config.sv
+	sed 's#$(ECO)/rtl/#$(NO_ECHO)/rtl/#' eco/design.json > $(NO_ECHO)/design.json
+	if DESIGN=$(NO_ECHO)/design.json OUT=$(NO_ECHO)/run scripts/reset_race.sh +reset=core +case=write_after_read +access=table_read \
+	    > $(NO_ECHO)/run.log 2>&1; then \
+	    echo "write-after-read case passed without the core_run echo"; exit 1; fi
+	grep -m1 "^MISS posted " $(NO_ECHO)/run.log
+	grep "^check \|^RACE CASE" $(NO_ECHO)/run/run_0.log
 
 # Every check of the reset-race bench must fail on the wrong expectation that
 # its line of the case file passes to the bench.

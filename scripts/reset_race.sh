@@ -34,7 +34,14 @@ iverilog -g2012 -o "$out/vtu_reset_race.vvp" -DFUNCTIONAL -DUNIT_DELAY=#1 $defin
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/sram_model.v" $rtl tb/vtu_reset_race_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
+# the longest runs go first, so that the job slots finish together
 runs=(
+  "+reset=core +case=write_after_read +access=table_read +clk_phase_ns=2.5"
+  "+reset=core +case=write_after_read +access=table_read +clk_phase_ns=9.2"
+  "+reset=core +case=write_after_read +access=level_read +clk_phase_ns=2.5"
+  "+reset=core +case=write_after_read +access=level_read +clk_phase_ns=9.2"
+  "+reset=core +case=write_after_read +access=read +clk_phase_ns=2.5"
+  "+reset=core +case=write_after_read +access=read +clk_phase_ns=9.2"
   "+reset=ring +access=register"
   "+reset=ring +access=table"
   "+reset=ring +access=read"
@@ -43,11 +50,17 @@ runs=(
   "+reset=core +access=table"
   "+reset=core +access=read"
   "+reset=core +access=table_read"
+  "+reset=core +case=short_pulse +access=register"
+  "+reset=ring +case=ring_release +access=register"
 )
 [ $# -gt 0 ] && runs=("$*")
 
-# the runs are independent, so they go side by side
+# the runs are independent, so they go side by side, at most JOBS at once
+slots=${JOBS:-4}
 for index in "${!runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$slots" ]; do
+    wait -n || true
+  done
   timeout 900 vvp -n "$out/vtu_reset_race.vvp" ${runs[$index]} 2>&1 | grep -v " Reading \| Writing " > "$out/run_$index.log" &
 done
 wait
@@ -56,7 +69,9 @@ failed=0
 for index in "${!runs[@]}"; do
   log="$out/run_$index.log"
   echo "== ${runs[$index]}"
-  grep "^reference\|^MISS\|^RACE CASE\|^ring reset,\|^core reset," "$log" | head -24
+  # sed reads to the end, because head would leave grep to die of a broken
+  # pipe under pipefail and end the summary at the first long log
+  { grep "^reference\|^MISS\|^RACE CASE\|^ring reset,\|^core reset," "$log" || true; } | sed -n 1,24p
   grep -q "^RACE CASE .* PASS" "$log" || failed=$((failed + 1))
 done
 

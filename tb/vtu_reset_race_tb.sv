@@ -13,8 +13,11 @@ module vtu_reset_race_tb;
   localparam logic [15:0] ROOT = 16'h0100;
   localparam logic [15:0] PORT_DEFAULT = 16'h0200;
   localparam logic [15:0] MATCHER = 16'h0300;
+  localparam logic [15:0] MATCHER_TARGET = 16'h0301;
+  localparam logic [15:0] LEVEL4 = 16'h1600;
   localparam logic [15:0] XAT = 16'h1A00;
   localparam int          TABLES = 10;
+  localparam int          LEVEL4_TABLE = 6;
   localparam int          XAT_TABLE = 9;
   localparam int          TARGET_PORT = 5;
   localparam int          TARGET_WORD = 64;
@@ -23,6 +26,7 @@ module vtu_reset_race_tb;
   localparam int ACCESS_TABLE = 1;
   localparam int ACCESS_READ = 2;
   localparam int ACCESS_TABLE_READ = 3;
+  localparam int ACCESS_LEVEL_READ = 4;
 
   localparam int OUTCOME_EITHER = 0;
   localparam int OUTCOME_APPLIED = 1;
@@ -143,6 +147,8 @@ module vtu_reset_race_tb;
   // run settings
   string   reset_name = "ring";
   string   access_name = "register";
+  string   case_name = "sweep";
+  real     clk_phase = 2.5;
   bit      ring_reset;
   int      access;
   bit      is_read;
@@ -150,6 +156,11 @@ module vtu_reset_race_tb;
   int      first_step;
   int      last_step;
   string   wrong = "";
+`ifdef RUN_LEVELS
+  bit      scheme_run_levels = 1'b1;
+`else
+  bit      scheme_run_levels = 1'b0;
+`endif
   realtime skew = 0.05;
   bit      trace = 1'b0;
   int      serial = 0;
@@ -194,8 +205,8 @@ module vtu_reset_race_tb;
     foreach (names[i]) begin
       $display("check %s: %0d evaluated, %0d missed", names[i], evaluated[i], missed[i]);
     end
-    if (misses == 0) $display("RACE CASE %s %s PASS", reset_name, access_name);
-    else $display("RACE CASE %s %s FAIL, %0d misses", reset_name, access_name, misses);
+    if (misses == 0) $display("RACE CASE %s %s %s PASS", reset_name, case_name, access_name);
+    else $display("RACE CASE %s %s %s FAIL, %0d misses", reset_name, case_name, access_name, misses);
     $finish;
   endtask
 
@@ -573,6 +584,7 @@ module vtu_reset_race_tb;
   logic [31:0] target_data;
 
   function automatic logic [31:0] target_value(input int side);
+    if (access == ACCESS_LEVEL_READ) return table_word(LEVEL4_TABLE, TARGET_WORD);
     if (is_table) return table_word(XAT_TABLE, TARGET_WORD);
     return registers[side][TARGET_PORT + 1];
   endfunction
@@ -588,10 +600,12 @@ module vtu_reset_race_tb;
   realtime load_edge;
   realtime toggle_edge;
   realtime complete_edge;
+  realtime sync_edge;
   logic [15:0] last_count;
   logic [31:0] last_word;
   logic [31:0] last_answer;
   logic        last_toggle;
+  logic        last_sync;
   logic [7:0]  last_number;
 
   always @(posedge clk) begin
@@ -599,9 +613,11 @@ module vtu_reset_race_tb;
     if (dut.u_config.write_count !== last_count) count_edge = $realtime - 0.01;
     if (dut.u_config.answer_data !== last_answer) load_edge = $realtime - 0.01;
     if (dut.u_config.answer_toggle !== last_toggle) toggle_edge = $realtime - 0.01;
+    if (dut.u_config.request_sync !== last_sync) sync_edge = $realtime - 0.01;
     last_count = dut.u_config.write_count;
     last_answer = dut.u_config.answer_data;
     last_toggle = dut.u_config.answer_toggle;
+    last_sync = dut.u_config.request_sync;
   end
 
   // the macro writes at the falling edge after the rising edge that takes the write
@@ -622,6 +638,7 @@ module vtu_reset_race_tb;
   int apply_cycles;
   int macro_cycles;
   int load_cycles;
+  int sync_cycles;
   int toggle_cycles;
   int complete_edges;
 
@@ -725,6 +742,7 @@ module vtu_reset_race_tb;
                       count[AFTER], target_data, count[BEFORE] + 16'd1));
       apply_cycles = cycles_after(clk_base, count_edge);
       macro_cycles = cycles_after(clk_base, table_edge);
+      sync_cycles = cycles_after(clk_base, sync_edge);
       if (access == ACCESS_TABLE)
         $display("reference table write: slot edge %0d and macro edge %0d clk edges after the first clk edge after word 3",
                  apply_cycles, macro_cycles);
@@ -957,10 +975,482 @@ module vtu_reset_race_tb;
     end
   endtask
 
+  // node state the write-after-read case waits on
+  function automatic bit node_running();
+`ifdef RUN_LEVELS
+    return dut.u_ring_node.core_run === 1'b1;
+`else
+    return dut.u_ring_node.core_rst_ring_n === 1'b1;
+`endif
+  endfunction
+
+  // word 3 goes to the ring_clk edge whose next clk edge lies closest to
+  // clk_phase after it. the two clocks drift by 10 ps every 200 ns, so a
+  // fixed choice of ring_clk edge would not keep one phase over a long run
+  task automatic align_word3();
+    realtime candidate;
+    real     offset;
+    real     error;
+    real     best;
+    int      best_wait;
+    @(negedge ring_clk);
+    best = 1.0e9;
+    best_wait = 0;
+    for (int j = 0; j < 4; j++) begin
+      candidate = $realtime + (3 + j) * RING_PERIOD + RING_PERIOD / 2;
+      offset = clk_edge_after(candidate) - candidate;
+      error = offset > clk_phase ? offset - clk_phase : clk_phase - offset;
+      if (CLK_PERIOD - error < error) error = CLK_PERIOD - error;
+      if (error < best) begin
+        best = error;
+        best_wait = j;
+      end
+    end
+    repeat (best_wait) @(negedge ring_clk);
+    word3 = $realtime + 3 * RING_PERIOD + RING_PERIOD / 2;
+    clk_base = clk_edge_after(word3);
+  endtask
+
+  task automatic pulse_core_reset(input realtime fall_at, input realtime rise_at);
+    wait_until(fall_at);
+    rst_n = 1'b0;
+    wait_until(rise_at);
+    rst_n = 1'b1;
+  endtask
+
+  // write after a read around a short core reset
+  //
+  // a read frame is accepted before rst_n falls, and its word 3 is taken at
+  // the first, second or third ring_clk edge after the fall. two write frames
+  // follow, the first with word 0 at the first edge at which the node can
+  // accept it. a write that comes back with status 1 is posted when its word
+  // 3 is taken and must be applied, the read is dropped because its answer
+  // comes after the fall, and nothing else changes
+  localparam real FALL_STEP = 3.125;
+  localparam int  LENGTHS = 6;
+
+  function automatic real pulse_length(input int index);
+    case (index)
+      0: return 2.0;
+      1: return 5.0;
+      2: return 12.0;
+      3: return 30.0;
+      4: return 60.0;
+      default: return 100.0;
+    endcase
+  endfunction
+
+  realtime write_edge;
+  int      write_found;
+
+  // wait for the node to refuse frames for the reset and then to take them
+  // again with nothing pending. the released node can take frames again
+  // before the read's word 3, so the writes also wait for the read frame
+  task automatic send_writes(input realtime fall_at, input logic [63:0] first, input logic [63:0] second);
+    bit refused_seen;
+    logic [63:0] words;
+    write_found = 0;
+    refused_seen = 1'b0;
+    wait_until(fall_at);
+    for (int n = 0; n < 40 && write_found == 0; n++) begin
+      @(negedge ring_clk);
+      if (!node_running()) refused_seen = 1'b1;
+      else if (refused_seen && dut.u_ring_node.pending === 1'b0 && $realtime > word3) write_found = 1;
+    end
+    if (write_found == 0) return;
+    write_edge = $realtime + RING_PERIOD / 2;
+    for (int f = 0; f < 2; f++) begin
+      words = f == 0 ? first : second;
+      for (int w = 0; w < 4; w++) begin
+        if (f > 0 || w > 0) @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_sof = w == 0;
+        ring_in_data = words[63 - 16 * w -: 16];
+      end
+    end
+    drive_idle();
+  endtask
+
+`ifdef RUN_LEVELS
+  // imitates the first flop of the node's core_run_sync resolving to its old
+  // value at the first ring_clk edge after the fall
+  task automatic hold_node_run(input realtime fall_at);
+    wait_until(ring_edge_after(fall_at, 1) + 0.01);
+    force dut.u_ring_node.core_run_sync = 2'b11;
+    #(RING_PERIOD / 2);
+    release dut.u_ring_node.core_run_sync;
+  endtask
+`endif
+
+  int early_points;
+  int early_completed;
+  int early_posted;
+  int early_late_points;
+  real early_phase_low = 1.0e9;
+  real early_phase_high = -1.0e9;
+
+  task automatic write_after_read_point(input int position, input real length, input bit late);
+    logic [31:0] old;
+    logic [63:0] read_words;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [15:0] write_address [2];
+    logic [31:0] write_data [2];
+    int          write_register [2];
+    bit          write_accepted [2];
+    bit          read_accepted;
+    int          accepted;
+    int          word3_edge;
+    int          release_edges;
+    realtime     fall_at;
+    realtime     rise_at;
+    real         phase;
+    bit          completed;
+    bit          dropped;
+    bit          written;
+    logic [31:0] expected;
+    logic [63:0] words;
+    string       changes;
+
+    serial++;
+    if (access == ACCESS_READ) begin
+      ring_write(PORT_DEFAULT + TARGET_PORT, default_value(TARGET_PORT, serial % 200 + 1));
+      repeat (4) @(posedge clk);
+    end
+    peek(BEFORE);
+    save_tables();
+    old = target_value(BEFORE);
+
+    write_address[0] = PORT_DEFAULT + TARGET_PORT;
+    write_data[0] = default_value(TARGET_PORT, serial % 200 + 101);
+    write_register[0] = TARGET_PORT + 1;
+    write_address[1] = MATCHER_TARGET;
+    write_data[1] = {15'h0, 1'b1, 16'h9000 + 16'(serial)};
+    write_register[1] = 33 + 1;
+    first = frame(COMMAND_WRITE, NODE, write_address[0], write_data[0]);
+    second = frame(COMMAND_WRITE, NODE, write_address[1], write_data[1]);
+    read_words = access_frame();
+
+    // the pulse never falls on a ring_clk edge, and word 0 of the read is
+    // taken 2.6 ns or more before it
+    align_word3();
+    phase = clk_base - word3;
+    fall_at = word3 - 0.4 - position * FALL_STEP;
+    rise_at = fall_at + length;
+    word3_edge = 0;
+    while (ring_edge_after(fall_at, word3_edge + 1) <= word3 + 0.001) word3_edge++;
+    seen.delete();
+    write_found = 0;
+    fork
+      send_access(read_words);
+      pulse_core_reset(fall_at, rise_at);
+      send_writes(fall_at, first, second);
+`ifdef RUN_LEVELS
+      if (late) hold_node_run(fall_at);
+`endif
+    join
+    settle(1'b0, 0.0);
+    collect();
+    peek(AFTER);
+
+    release_edges = 0;
+    while (ring_edge_after(rise_at, release_edges + 1) <= write_edge + 0.001) release_edges++;
+    where = $sformatf("rst_n low for %0.1f ns from %0.3f ns, %0.3f ns before word 3 of a read of %04h (word 3 at ring_clk edge %0d after the fall%s), clk phase %0.2f ns, first write word 0 at edge %0d after the release: ",
+                      length, fall_at, word3 - fall_at, target_address, word3_edge,
+                      pick(late, ", node's first core_run flop late", ""), phase, release_edges);
+
+    // frames as they came back
+    read_accepted = 1'b0;
+    write_accepted[0] = 1'b0;
+    write_accepted[1] = 1'b0;
+    foreach (replies[i]) begin
+      words = replies[i];
+      if (words[63:60] == COMMAND_READ && words[47:32] == target_address) read_accepted = status(words) == ACCEPTED;
+      for (int f = 0; f < 2; f++)
+        if (words[63:60] == COMMAND_WRITE && words[47:32] == write_address[f] && status(words) == ACCEPTED)
+          write_accepted[f] = 1'b1;
+    end
+    accepted = int'(write_accepted[0]) + int'(write_accepted[1]);
+    check("first_accept", (write_found == 1 && read_accepted && write_accepted[0]) ^ flip("first_accept"),
+          $sformatf("read frame %s, node %s, first write frame %s", pick(read_accepted, "accepted", "not accepted"),
+                    pick(write_found == 1, "took frames again", "never took frames again"),
+                    pick(write_accepted[0], "accepted", "not accepted")));
+
+    // every accepted write applied whole
+    for (int f = 0; f < 2; f++) begin
+      if (!write_accepted[f]) continue;
+      written = registers[AFTER][write_register[f]] === write_data[f];
+      check("posted", written ^ flip("posted"),
+            $sformatf("write %0d of %04h <- %08h came back with status 1, and the register holds %08h", f + 1,
+                      write_address[f], write_data[f], registers[AFTER][write_register[f]]));
+    end
+    expected = accepted;
+    if (flip("tally")) expected++;
+    check("tally", 32'(count[AFTER]) === expected,
+          $sformatf("WRITE_COUNT %0d after the reset, expected %0d for the accepted writes", count[AFTER], expected));
+
+    // nothing applied that was not sent
+    changes = "";
+    for (int r = 0; r < REGISTERS; r++) begin
+      expected = 32'h0;
+      if (r == write_register[0] && write_accepted[0]) continue;
+      if (r == write_register[1] && write_accepted[1]) continue;
+      if (r == 0 && flip("unsent")) expected = 32'h1;
+      if (registers[AFTER][r] !== expected)
+        changes = {changes, $sformatf(" %s %08h (expected %08h);", describe_register(r), registers[AFTER][r], expected)};
+    end
+    for (int t = 0; t < TABLES; t++)
+      for (int w = 0; w < 256; w++)
+        if (table_word(t, w) !== table_before[t][w])
+          changes = {changes, $sformatf(" %s word %0d %08h -> %08h;", table_name(t), w, table_before[t][w], table_word(t, w))};
+    check("unsent", changes == "", {"changed by no accepted write:", changes});
+
+    // the read: rst_n falls before its word 3, so its answer is loaded after
+    // the fall and must be dropped, with pending clear and the readback
+    // register as it was
+    completed = number[AFTER] == reads[BEFORE] + 8'd1;
+    dropped = {number[AFTER], readback[AFTER]} === {number[BEFORE], readback[BEFORE]};
+    check("read_outcome", (dropped && (reads[AFTER] == reads[BEFORE] || reads[AFTER] == reads[BEFORE] + 8'd1) &&
+                           pending[AFTER] === 1'b0) ^ flip("read_outcome"),
+          $sformatf("readback number %0d, data %08h, read count %0d, pending %b, was %0d, %08h, %0d (old word %08h), expected the read dropped",
+                    number[AFTER], readback[AFTER], reads[AFTER], pending[AFTER], number[BEFORE], readback[BEFORE],
+                    reads[BEFORE], old));
+    where = "";
+
+    early_points++;
+    if (completed) early_completed++;
+    if (reads[AFTER] != reads[BEFORE]) early_posted++;
+    if (late) early_late_points++;
+    if (phase < early_phase_low) early_phase_low = phase;
+    if (phase > early_phase_high) early_phase_high = phase;
+  endtask
+
+  task automatic write_after_read_case();
+    realtime to_edge;
+    for (int position = first_step; position <= last_step; position++) begin
+      for (int l = 0; l < LENGTHS; l++) begin
+        write_after_read_point(position, pulse_length(l), 1'b0);
+
+        // a fall within a quarter clk period of the next ring_clk edge is
+        // run again with the node seeing it one edge late
+        to_edge = (0.4 + position * FALL_STEP) - RING_PERIOD * $floor((0.4 + position * FALL_STEP) / RING_PERIOD);
+        if (scheme_run_levels && to_edge < CLK_PERIOD / 4) write_after_read_point(position, pulse_length(l), 1'b1);
+      end
+    end
+    $display("core reset, write_after_read %s: %0d points, pulse falls at %0d to %0d steps of %0.3f ns before word 3, %0d pulse lengths from %0.0f to %0.0f ns, clk phase %0.2f to %0.2f ns, %0d with the node's first flop late, %0d reads posted, %0d completed",
+             access_name, early_points, first_step, last_step, FALL_STEP, LENGTHS, pulse_length(0), pulse_length(LENGTHS - 1),
+             early_phase_low, early_phase_high, early_late_points, early_posted, early_completed);
+  endtask
+
+  // short core reset just before a register write leaves the request
+  // synchronizer
+  //
+  // rst_n is low for 1 ns and rises just before clk edge X, at which the
+  // write's toggle comes out of u_request_sync. the write is captured at X+1
+  // and decoded at X+2. the first flop of u_config.core_run_sync samples the
+  // reset at X, once resolved as the simulator gives it and once forced to
+  // its old value for one cycle. either way the register holds its reset
+  // value or the whole written value, and WRITE_COUNT is 0 or 1 to match
+  int short_applied;
+  int short_dropped;
+
+  task automatic short_pulse_point(input real margin, input bit late);
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime     sync_at;
+    realtime     rise_at;
+    realtime     fall_at;
+    bit          placed;
+    bit          applied;
+    string       changes;
+    string       place_text;
+
+    serial++;
+    program_baseline();
+    target_data = default_value(TARGET_PORT, serial % 200 + 1);
+    peek(BEFORE);
+    save_tables();
+
+    @(negedge ring_clk);
+    word3 = $realtime + 3 * RING_PERIOD + RING_PERIOD / 2;
+    clk_base = clk_edge_after(word3);
+    sync_at = clk_base + sync_cycles * CLK_PERIOD;
+    rise_at = sync_at - margin;
+    fall_at = rise_at - 1.0;
+    placed = 1'b0;
+    fork
+      send_access(frame(COMMAND_WRITE, NODE, target_address, target_data));
+      pulse_core_reset(fall_at, rise_at);
+      begin
+        wait_until(sync_at + 0.01);
+        placed = dut.u_config.request_sync !== dut.u_config.request_seen && dut.core_rst_n === 1'b0;
+        place_text = $sformatf("after the edge request_sync %b, request_seen %b, core_rst_n %b", dut.u_config.request_sync,
+                               dut.u_config.request_seen, dut.core_rst_n);
+`ifdef RUN_LEVELS
+        if (late) begin
+          force dut.u_config.core_run_sync = 2'b11;
+          #(CLK_PERIOD / 2);
+          release dut.u_config.core_run_sync;
+        end
+`else
+        if (late) placed = 1'b0;
+`endif
+      end
+    join
+    settle(1'b0, 0.0);
+    peek(AFTER);
+    value = registers[AFTER][TARGET_PORT + 1];
+
+    where = $sformatf("rst_n low from %0.3f to %0.3f ns, %0.2f ns before the clk edge at %0.3f ns where the toggle of a write of %04h <- %08h leaves the synchronizer, first core_run flop %s: ",
+                      fall_at, rise_at, margin, sync_at, target_address, target_data,
+                      pick(late, "forced to its old value", "as simulated"));
+    check("short_place", placed ^ flip("short_place"),
+          {place_text, ", expected the toggle just out of the synchronizer and the core in reset",
+           pick(late && !scheme_run_levels, ", and this RTL has no core_run_sync to force", "")});
+
+    applied = value === target_data;
+    expected = applied ? 32'd1 : 32'd0;
+    check("short_write", ((value === 32'h0 || applied) && 32'(count[AFTER]) === expected) ^ flip("short_write"),
+          $sformatf("PORT_DEFAULT[%0d] holds %08h and WRITE_COUNT is %0d, expected 0 and 0 or %08h and 1", TARGET_PORT,
+                    value, count[AFTER], target_data));
+
+    changes = "";
+    for (int r = 0; r < REGISTERS; r++) begin
+      expected = 32'h0;
+      if (r == TARGET_PORT + 1) continue;
+      if (r == 0 && flip("short_others")) expected = 32'h1;
+      if (registers[AFTER][r] !== expected)
+        changes = {changes, $sformatf(" %s %08h (expected %08h);", describe_register(r), registers[AFTER][r], expected)};
+    end
+    for (int t = 0; t < TABLES; t++)
+      for (int w = 0; w < 256; w++)
+        if (table_word(t, w) !== table_before[t][w])
+          changes = {changes, $sformatf(" %s word %0d %08h -> %08h;", table_name(t), w, table_before[t][w], table_word(t, w))};
+    check("short_others", changes == "", {"not at the reset value or changed by no request:", changes});
+
+    $display("  short pulse %0.2f ns before the edge, first core_run flop %s: write %s", margin,
+             pick(late, "late", "as simulated"), pick(applied, "applied at the third clk edge", "dropped"));
+    where = "";
+    if (applied) short_applied++;
+    else short_dropped++;
+  endtask
+
+  task automatic short_pulse_case();
+    real margins [4] = '{0.5, 1.0, 2.0, 3.0};
+    for (int late = 0; late < 2; late++)
+      foreach (margins[i]) short_pulse_point(margins[i], late[0]);
+    $display("core reset, short_pulse: %0d points, %0d applied, %0d dropped", 2 * $size(margins), short_applied,
+             short_dropped);
+  endtask
+
+  // frames right after a ring reset release
+  //
+  // ring_rst_n rises 1 ns before ring_clk edge R1, and a write frame starts
+  // at edge R1 to R5. words taken at R1 and R2 are dropped, one taken at R3
+  // may be, and framing restarts at the next sof, so a frame whose sof is
+  // dropped is neither decoded nor forwarded. with the first flop of
+  // u_ring_reset forced to 0 at R1, as a late resolution would leave it, the
+  // node is still in reset at R3, and a frame starting there must be dropped.
+  // a frame starting at R4 or later is handled
+  int release_dropped;
+  int release_taken;
+
+  task automatic ring_release_point(input int sof_edge, input bit late);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [63:0] sent;
+    realtime     edge1;
+    realtime     release_at;
+    bit          forwarded;
+    bit          handled;
+    bit          untouched;
+    string       changes;
+    string       outcome_text;
+
+    serial++;
+    if (!baseline_intact()) program_baseline();
+    target_data = default_value(TARGET_PORT, serial % 200 + 1);
+    sent = frame(COMMAND_WRITE, NODE, target_address, target_data);
+    peek(BEFORE);
+    save_tables();
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    edge1 = $realtime + RING_PERIOD / 2;
+    release_at = edge1 - 1.0;
+    seen.delete();
+    fork
+      begin
+        wait_until(release_at);
+        ring_rst_n = 1'b1;
+      end
+      if (late) begin
+        wait_until(edge1 - 0.5);
+        force dut.u_ring_reset.release_first = 1'b0;
+        wait_until(edge1 + 0.01);
+        release dut.u_ring_reset.release_first;
+      end
+      begin
+        repeat (sof_edge - 1) @(negedge ring_clk);
+        send_access(sent);
+      end
+    join
+    settle(1'b0, 0.0);
+    collect();
+    peek(AFTER);
+    value = registers[AFTER][TARGET_PORT + 1];
+
+    forwarded = seen.size() != 0;
+    handled = replies.size() == 1 && seen.size() == 4 && replies[0] === {sent[63:60], ACCEPTED, sent[57:0]} &&
+              value === target_data && count[AFTER] == count[BEFORE] + 16'd1;
+    untouched = !forwarded && value === registers[BEFORE][TARGET_PORT + 1] && count[AFTER] == count[BEFORE];
+    changes = "";
+    for (int r = 0; r < REGISTERS; r++) begin
+      if (r == TARGET_PORT + 1) continue;
+      if (registers[AFTER][r] !== registers[BEFORE][r])
+        changes = {changes, $sformatf(" %s %08h -> %08h;", describe_register(r), registers[BEFORE][r], registers[AFTER][r])};
+    end
+    for (int t = 0; t < TABLES; t++)
+      for (int w = 0; w < 256; w++)
+        if (table_word(t, w) !== table_before[t][w])
+          changes = {changes, $sformatf(" %s word %0d %08h -> %08h;", table_name(t), w, table_before[t][w], table_word(t, w))};
+    outcome_text = $sformatf("%0d words forwarded, %0d frames, PORT_DEFAULT[%0d] %08h -> %08h, WRITE_COUNT %0d -> %0d%s%s",
+                             seen.size(), replies.size(), TARGET_PORT, registers[BEFORE][TARGET_PORT + 1], value,
+                             count[BEFORE], count[AFTER], pick(changes == "", "", ", other changes:"), changes);
+    where = $sformatf("ring_rst_n released 1 ns before R1 at %0.3f ns%s, write of %04h <- %08h with sof at R%0d: ",
+                      edge1, pick(late, " with u_ring_reset's first flop forced to 0 at R1", ""), target_address,
+                      target_data, sof_edge);
+
+    if (sof_edge <= 2 || sof_edge == 3 && late) begin
+      check("release_drop", (untouched && changes == "") ^ flip("release_drop"),
+            {"the frame must be dropped, neither decoded nor forwarded: ", outcome_text});
+    end else if (sof_edge == 3) begin
+      check("release_whole", (handled && changes == "" || untouched && changes == "") ^ flip("release_whole"),
+            {"the frame may be dropped or handled, but whole: ", outcome_text});
+    end else begin
+      check("release_take", (handled && changes == "") ^ flip("release_take"),
+            {"the frame must be forwarded with status 1 and applied once: ", outcome_text});
+    end
+    $display("  sof at R%0d%s: %s", sof_edge, pick(late, ", first flop late", ""),
+             pick(handled, "handled", pick(untouched, "dropped", "neither")));
+    where = "";
+    if (handled) release_taken++;
+    else release_dropped++;
+  endtask
+
+  task automatic ring_release_case();
+    for (int late = 0; late < 2; late++)
+      for (int sof_edge = 1; sof_edge <= 5; sof_edge++) ring_release_point(sof_edge, late[0]);
+    $display("ring reset, ring_release: 10 points, %0d handled, %0d dropped", release_taken, release_dropped);
+  endtask
+
   initial begin
     int steps;
     void'($value$plusargs("reset=%s", reset_name));
     void'($value$plusargs("access=%s", access_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("clk_phase_ns=%f", clk_phase));
     void'($value$plusargs("wrong=%s", wrong));
     void'($value$plusargs("skew_ns=%f", skew));
     trace = $test$plusargs("trace");
@@ -969,9 +1459,11 @@ module vtu_reset_race_tb;
     if (access_name == "table") access = ACCESS_TABLE;
     if (access_name == "read") access = ACCESS_READ;
     if (access_name == "table_read") access = ACCESS_TABLE_READ;
-    is_read = access == ACCESS_READ || access == ACCESS_TABLE_READ;
-    is_table = access == ACCESS_TABLE || access == ACCESS_TABLE_READ;
+    if (access_name == "level_read") access = ACCESS_LEVEL_READ;
+    is_read = access == ACCESS_READ || access == ACCESS_TABLE_READ || access == ACCESS_LEVEL_READ;
+    is_table = access == ACCESS_TABLE || access == ACCESS_TABLE_READ || access == ACCESS_LEVEL_READ;
     target_address = is_table ? XAT + 16'(TARGET_WORD) : PORT_DEFAULT + 16'(TARGET_PORT);
+    if (access == ACCESS_LEVEL_READ) target_address = LEVEL4 + 16'(TARGET_WORD);
 
     // windows in quarter cycles of the receiving clock, clk for the ring reset
     // and ring_clk for the core reset. each starts before word 3 is taken and
@@ -983,13 +1475,44 @@ module vtu_reset_race_tb;
       first_step = -4;
       last_step = access == ACCESS_REGISTER ? 8 : access == ACCESS_TABLE_READ ? 44 : 24;
     end
+
+    // fall positions of the write-after-read case, in steps before word 3,
+    // cover three ring_clk periods
+    if (case_name == "write_after_read") begin
+      first_step = 0;
+      last_step = 47;
+    end
     void'($value$plusargs("first=%d", first_step));
     void'($value$plusargs("last=%d", last_step));
-    if (reset_name != "ring" && reset_name != "core" || access_name != "register" && access_name != "table" &&
-        access_name != "read" && access_name != "table_read") begin
-      $display("unknown run %s %s, +reset=ring or core, +access=register, table, read or table_read", reset_name,
-               access_name);
+    if (case_name == "sweep" && (reset_name != "ring" && reset_name != "core" || access_name != "register" &&
+        access_name != "table" && access_name != "read" && access_name != "table_read") ||
+        case_name == "write_after_read" && (reset_name != "core" || !is_read) ||
+        case_name == "short_pulse" && (reset_name != "core" || access_name != "register") ||
+        case_name == "ring_release" && (reset_name != "ring" || access_name != "register") ||
+        case_name != "sweep" && case_name != "write_after_read" && case_name != "short_pulse" &&
+        case_name != "ring_release") begin
+      $display("unknown run %s %s %s: +case=sweep with +reset=ring or core and +access=register, table, read or table_read, +case=write_after_read with +reset=core and +access=read, table_read or level_read, +case=short_pulse with +reset=core +access=register, or +case=ring_release with +reset=ring +access=register",
+               reset_name, case_name, access_name);
       misses++;
+      finish_run();
+    end
+
+    if (case_name != "sweep") begin
+      if (case_name == "write_after_read") required = {"setup", "first_accept", "posted", "tally", "unsent", "read_outcome", "peek"};
+      if (case_name == "short_pulse") required = {"reference", "setup", "short_place", "short_write", "short_others", "peek"};
+      if (case_name == "ring_release") required = {"setup", "release_drop", "release_whole", "release_take", "peek"};
+      power_up();
+      if (access == ACCESS_LEVEL_READ) begin
+        ring_write(LEVEL4 + 16'(TARGET_WORD), 32'h4C00_0040);
+        repeat (24) @(posedge clk);
+      end
+      if (case_name == "write_after_read") write_after_read_case();
+      if (case_name == "short_pulse") begin
+        reference_point();
+        short_pulse_case();
+      end
+      if (case_name == "ring_release") ring_release_case();
+      compare_peeks();
       finish_run();
     end
 
