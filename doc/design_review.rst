@@ -127,3 +127,38 @@ The plan was reviewed before design work by readers who had no part in it and wo
      - serious
      - Full-node pointers carry a covering action (bits 11:4, or 7:0 in the root), the walk carries it down and returns it at an empty entry, and the ring master keeps free nodes empty. A rule that ends on a stride boundary takes one write a level. A rule that ends inside a stride still writes the words its prefix covers in that level.
      - ``test=trie``: write counts of each kind of change checked per level and through ``WRITE_COUNT``, with lookups before and after each step
+
+Release 1.1 reset change
+------------------------
+
+The patch that makes the crossing see each reset only at clock edges was reviewed before the ECO stage ran, by a reader who had no part in it and had only the requirements, the specification and the patch. The reader worked each reset one cycle before, at and one cycle after the capture of a register write and of a table write, each reset released in the first cycle of a new request, both resets together, each reset during a register and a table read's answer, short pulses and power-up, by hand with each first synchronizer stage resolved both ways, and then in Icarus on the crossing's units alone (lanes, macros and root left out). R24 to R27 are its findings. The patch and the specification were changed for each before the ECO database was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - ``rst_n`` low for 5 ns, 30 ns before a ``ring_clk`` edge that takes an XAT read's word 3. The core's own reset window had closed when the read's toggle arrived, so the core took the read and answered it at the twenty-second ``clk`` edge. The ring node cleared pending at its third edge, accepted a write frame at the fifth with status 1, and did not post it at word 3, since the read was still outstanding. ``ENABLE`` and ``WRITE_COUNT`` stayed 0.
+     - serious
+     - The ring node's ``core_run`` is sampled by two more ``clk`` flops into ``crossing_run``, so a request posted before the node saw the reset is dropped and answered at once, and nothing is outstanding when the node accepts frames again.
+     - ``make reset-race``, case ``write_after_read``: register, XAT and level-4 reads then a write, pulses of 2 to 100 ns placed over three ``ring_clk`` periods at two ``clk`` phases (1,836 points). ``make reset-race-echo-case`` shows it failing without the fix.
+   * - R25
+     - ``rst_n`` low for 1 ns, ending just before the ``clk`` edge at which a register write's toggle leaves the synchronizer, with the first flop of ``core_run_sync`` resolving late. ``crossing_run`` stayed high and the write was applied at the third edge, where the specification said that a request in the crossing is dropped.
+     - minor
+     - Specification only. ``crossing_run`` lags the core's own reset by two or three edges, and such a write may be applied whole at the third edge. Gating the decode with the asynchronous reset would bring back the race.
+     - ``make reset-race``, case ``short_pulse``: the pulse swept across that edge with the first flop left alone and forced late, register whole and ``WRITE_COUNT`` matching
+   * - R26
+     - Released just before a ``ring_clk`` edge, the ring reset's first synchronizer flop can resolve late, so a frame starting at the third edge after the release is dropped, where the specification named only the first two edges. The release 1.0 design behaves the same.
+     - minor
+     - Specification only: a word at the third edge may be dropped.
+     - ``make reset-race``, case ``ring_release``: frames starting at the first to fifth edges, with and without the first flop forced late
+   * - R27
+     - The reset-domain table named registers with no reset as cleared (``request_*``, ``answer_data``, ``table_op_*``) and left out two paths from the table port's slot counter, cleared by ``rst_n``, into the answer state, ``table_issued`` and the answer word, and into the macro select.
+     - minor
+     - Specification only. Both paths are listed with the reason each is safe: the answer state and ``table_issued`` are overwritten while ``crossing_run`` is low, and the select has a whole cycle to settle before the macro samples it.
+     - ``make reset-race``, core reset swept across the slot edge and answer edge of a table write and a table read. The sign-off command does not judge reset-domain crossings.

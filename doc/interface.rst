@@ -774,4 +774,4 @@ Each reset clears its own domain asynchronously, apart from the core end of the 
 RTL freeze
 ----------
 
-The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. Commit ``10ae0a4`` added the core registers that capture a ring request before it is decoded, which adds one ``clk`` cycle inside the block and moves no figure of this chapter.
+The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. Commit ``10ae0a4`` added the core registers that capture a ring request before it is decoded, which adds one ``clk`` cycle inside the block and moves no figure of this chapter. Release 1.1 changes the crossing's reset handling by a patch that the build applies to a copy of the released RTL, as `Resets and modes`_ describes. It adds one ``clk`` edge to every answer (the answer toggle follows its word), which leaves the figures of this chapter as they stand at the nominal clocks.
