@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case reset-race-echo-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case reset-race-echo-case reset-race-sender-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -317,6 +317,25 @@ reset-race-echo-case: eco-rtl
 	    echo "write-after-read case passed without the core_run echo"; exit 1; fi
 	grep -m1 "^MISS posted " $(NO_ECHO)/run.log
 	grep "^check \|^RACE CASE" $(NO_ECHO)/run/run_0.log
+
+# The answer-sender case must fail on the patched copy once the answer toggle
+# is taken straight from the answer state, without its flop.
+NO_SENDER := build/reset_race/no_sender
+
+reset-race-sender-case: eco-rtl
+	rm -rf $(NO_SENDER)
+	mkdir -p $(NO_SENDER)
+	cp -r $(ECO)/rtl $(NO_SENDER)/rtl
+	sed -i '/^ *answer_toggle <= answer_state;$$/d' $(NO_SENDER)/rtl/vtu_config.sv
+	sed -i 's/^endmodule$$/  assign answer_toggle = answer_state;\n\nendmodule/' $(NO_SENDER)/rtl/vtu_config.sv
+	! grep -q "answer_toggle <=" $(NO_SENDER)/rtl/vtu_config.sv
+	grep -q "^  assign answer_toggle = answer_state;$$" $(NO_SENDER)/rtl/vtu_config.sv
+	sed 's#$(ECO)/rtl/#$(NO_SENDER)/rtl/#' eco/design.json > $(NO_SENDER)/design.json
+	if DESIGN=$(NO_SENDER)/design.json OUT=$(NO_SENDER)/run scripts/reset_race.sh +reset=core +case=answer_sender +access=read \
+	    > $(NO_SENDER)/run.log 2>&1; then \
+	    echo "answer-sender case passed without the answer toggle's flop"; exit 1; fi
+	grep -m1 "^MISS sender_answer " $(NO_SENDER)/run.log
+	grep "^check \|^core reset, answer_sender\|^RACE CASE" $(NO_SENDER)/run/run_0.log
 
 # Every check of the reset-race bench must fail on the wrong expectation that
 # its line of the case file passes to the bench.

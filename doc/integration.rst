@@ -159,11 +159,11 @@ Both resets can be asserted at any time without a clock. Each is released inside
    * - Reset
      - What the block does
    * - ``rst_n`` alone
-     - lanes closed and frames in flight lost, registers at their reset values with ``ENABLE`` clear and the root empty, frames for the VTU refused (status 3) while the ring goes on passing the others, a request in the crossing dropped, tables unchanged
+     - lanes closed and frames in flight lost, registers at their reset values with ``ENABLE`` clear and the root empty, frames for the VTU refused (status 3) from the fourth ``ring_clk`` edge after the fall to the fourth after the release while the ring goes on passing the others, a request in the crossing dropped, tables unchanged
    * - ``ring_rst_n`` alone
-     - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core has not yet applied is dropped, lookups go on with the registers and tables as they stand
+     - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core applies by the second ``clk`` edge after the fall is applied whole and later ones are dropped, lookups go on with the registers and tables as they stand
 
-Note that ``ring_rst_n`` clears the ring side's held request and handshake toggles at once, without a clock, while the core registers that a write reaches are reset by ``rst_n`` only. A ring reset that falls within a ``clk`` cycle of the core's capture of a request could therefore apply a wrong register write (address 0x0000 with data 0, which clears ``ENABLE``), and the table port's hand-off of a table write races in the same way. The hazard testbench sweeps a ring reset across the capture of a register write and of a table write, and in RTL simulation every request was dropped or applied whole. A zero-delay simulation cannot show the reset reaching the core's flops at different times, so the race is still open until a timed netlist simulation or an analysis of the reset tree closes it. The ring master should assert ``ring_rst_n`` only while no request is outstanding, or follow it with a core reset and write the registers again.
+Release 1.1 lets each reset reach the other domain's end of the crossing only at that domain's clock edges, through two plain flops on each side, so a request is applied whole or dropped at any instant of either reset, and the ring master needs no rule on when to assert ``ring_rst_n``. A core reset shorter than two ``ring_clk`` cycles may pass with no frame refused, and a frame accepted then is handled as usual. The interface chapter gives the edge counts (``Resets and modes``). Release 1.0 cleared the core end of the crossing from ``ring_rst_n`` without a clock, and a ring reset that fell within a ``clk`` cycle of the core's capture of a request could apply a wrong register write in that release.
 
 The tables are not reset and hold unknown words after power-up. After both resets the ring master must write every word of the four trie levels to 0, then the port and protocol table and translation action table words that the rules reach, with XAT word 0 (the no-match action) among them, then the rules, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER``. It sets ``CONTROL.ENABLE`` (bit 0 at address 0x0000) last, and the lanes take windows from then on. After a core reset alone the tables keep their words, so the master writes the registers again and sets ``ENABLE``. A frame refused with status 3 just after ``rst_n`` is released must be sent again. The interface chapter gives the exact rules.
 

@@ -731,10 +731,10 @@ Each reset clears its own domain asynchronously, apart from the core end of the 
      - Seen in the other domain as
    * - ``rst_n``
      - the configuration registers, the lanes' valid and ready flops, the table port's slot counter, and the synchronizer that carries it into the ``ring_clk`` domain
-     - ``core_run`` in the ring node, low after the second or third ``ring_clk`` edge, and high after the fourth or fifth edge after the release
+     - ``core_run`` in the ring node, low after the second ``ring_clk`` edge, or after the third when ``rst_n`` falls within the sampling window of the first edge, and high after the fourth or fifth edge after the release
    * - ``ring_rst_n``
      - the ring node's framing, request toggle, pending, answer synchronizer, read number and readback register, and the synchronizer that carries it into the ``clk`` domain
-     - ``crossing_run`` in the configuration unit, low after the second or third ``clk`` edge, and high after the fourth or fifth edge after the release
+     - ``crossing_run`` in the configuration unit, low after the second ``clk`` edge, or after the third when ``ring_rst_n`` falls within the sampling window of the first edge, and high after the fourth or fifth edge after the release
 
 ``crossing_run`` also falls after the second or third ``clk`` edge after ``rst_n`` falls, and rises after the second edge after the core's own reset synchronizer releases. It is low, in addition, while ``core_run`` of the ring node, sampled by two more ``clk`` flops, is low. Every path from a flop that a reset clears into a flop that it does not clear is qualified as follows.
 

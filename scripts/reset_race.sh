@@ -50,6 +50,7 @@ runs=(
   "+reset=core +access=table"
   "+reset=core +access=read"
   "+reset=core +access=table_read"
+  "+reset=core +case=answer_sender +access=read"
   "+reset=core +case=short_pulse +access=register"
   "+reset=ring +case=ring_release +access=register"
 )

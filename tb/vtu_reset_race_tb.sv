@@ -109,12 +109,22 @@ module vtu_reset_race_tb;
     end
   end
 
+  // a run may lengthen one low phase of ring_clk to set the phase of the two
+  // clocks, and ring_edge_after counts from the shifted edges
+  longint ring_delay_ps = 0;
+  longint ring_shift_ps = 0;
+
   initial begin
     ring_clk = 1'b0;
     #(RING_PHASE_PS / 1000.0);
     forever begin
       #(RING_HALF_PS / 1000.0);
       ring_clk = ~ring_clk;
+      if (!ring_clk && ring_delay_ps > 0) begin
+        #(ring_delay_ps / 1000.0);
+        ring_shift_ps += ring_delay_ps;
+        ring_delay_ps = 0;
+      end
     end
   end
 
@@ -140,7 +150,7 @@ module vtu_reset_race_tb;
 
   function automatic realtime ring_edge_after(input realtime t, input int count);
     longint first;
-    first = RING_PHASE_PS + RING_HALF_PS;
+    first = RING_PHASE_PS + ring_shift_ps + RING_HALF_PS;
     return (first + 2 * RING_HALF_PS * (edges_upto(t, first, 2 * RING_HALF_PS) + count - 1)) / 1000.0;
   endfunction
 
@@ -1445,6 +1455,160 @@ module vtu_reset_race_tb;
     $display("ring reset, ring_release: 10 points, %0d handled, %0d dropped", release_taken, release_dropped);
   endtask
 
+  // core reset on the load of a read's answer word
+  //
+  // the answer word of a register read is loaded at clk edge k, rst_n falls
+  // just before k, so the word is the reset value, and a ring_clk edge
+  // follows k within a fraction of a ns. answer_toggle leaves the core at
+  // k + 1, so even with the node's first core_run flop resolving late at
+  // that ring_clk edge, core_run falls before the toggle has crossed and the
+  // read is dropped. the fall and the ring_clk edge are swept in quarter clk
+  // periods around that alignment. a read whose word was loaded before the
+  // fall may complete, with the word that the register held before it
+  localparam real SENDER_FALL_NS = 0.2;
+  localparam real SENDER_RING_NS = 0.3;
+
+  int sender_points;
+  int sender_late_points;
+  int sender_completed;
+  int sender_dropped;
+
+  // called at a ring_clk rising edge, and returns at the second falling edge,
+  // where a frame whose word 3 is then taken word3_to_clk_ps before a clk
+  // edge can start
+  task automatic set_word3_phase(input longint word3_to_clk_ps);
+    longint word3_ps;
+    longint period_ps;
+    period_ps = 2 * CLK_HALF_PS;
+    word3_ps = to_ps($realtime) + RING_HALF_PS + 2 * RING_HALF_PS + 7 * RING_HALF_PS;
+    ring_delay_ps = ((CLK_HALF_PS - word3_ps - word3_to_clk_ps) % period_ps + period_ps) % period_ps;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic sender_point(input int fall_step, input int ring_step, input bit late);
+    logic [31:0] old;
+    logic [1:0]  node_run_before;
+    logic        node_input_before;
+    longint      word3_to_clk_ps;
+    longint      ring_after_ps;
+    realtime     load_at;
+    realtime     fall_at;
+    realtime     ring_at;
+    realtime     first_edge;
+    realtime     seen_ring_at;
+    bit          loaded;
+    bit          placed;
+    bit          completed;
+    bit          dropped;
+    bit          before_fall;
+    string       place_text;
+
+    serial++;
+    program_baseline();
+    peek(BEFORE);
+    save_tables();
+    old = target_value(BEFORE);
+
+    // word 3 goes where the ring_clk edge one period after it falls
+    // ring_after_ps from the load
+    ring_after_ps = to_ps(SENDER_RING_NS + ring_step * CLK_PERIOD / 4);
+    word3_to_clk_ps = 2 * RING_HALF_PS - load_cycles * 2 * CLK_HALF_PS - ring_after_ps;
+    @(posedge ring_clk);
+    set_word3_phase(word3_to_clk_ps);
+    word3 = $realtime + 3 * RING_PERIOD + RING_PERIOD / 2;
+    clk_base = clk_edge_after(word3);
+    load_at = clk_base + load_cycles * CLK_PERIOD;
+    ring_at = load_at + ring_after_ps / 1000.0;
+    fall_at = load_at - SENDER_FALL_NS - fall_step * CLK_PERIOD / 4;
+    first_edge = ring_edge_after(fall_at, 1);
+    loaded = 1'b0;
+    seen_ring_at = 0.0;
+    node_run_before = 2'bxx;
+    node_input_before = 1'bx;
+    fork
+      send_access(access_frame());
+      begin
+        wait_until(fall_at);
+        rst_n = 1'b0;
+      end
+      begin
+        wait_until(load_at - 0.01);
+        loaded = dut.u_config.register_access === 1'b1 && dut.u_config.held_write === 1'b0;
+      end
+      begin
+        wait_until(ring_at - 0.05);
+        @(posedge ring_clk);
+        seen_ring_at = $realtime;
+      end
+      begin
+        wait_until(first_edge - 0.01);
+        node_input_before = dut.core_rst_ring_n;
+`ifdef RUN_LEVELS
+        node_run_before = dut.u_ring_node.core_run_sync;
+`endif
+      end
+`ifdef RUN_LEVELS
+      if (late) hold_node_run(fall_at);
+`endif
+    join
+    settle(1'b1, fall_at);
+    peek(AFTER);
+
+    // the released RTL clears the core end at the fall, so there a load after
+    // the fall is not looked for
+    before_fall = load_at < fall_at;
+    placed = seen_ring_at > ring_at - 0.002 && seen_ring_at < ring_at + 0.002 &&
+             clk_base - word3 > 0.0 && clk_base - word3 <= CLK_PERIOD &&
+             (loaded || !scheme_run_levels && !before_fall) && reads[AFTER] == reads[BEFORE] + 8'd1;
+    if (late) placed = placed && node_input_before === 1'b0 && node_run_before === 2'b11;
+    place_text = $sformatf("word 3 %0.3f ns before the first clk edge, ring_clk edge at %0.3f ns, answer word %s at the clk edge, read %s, before the first ring_clk edge after the fall core_rst_ring_n %b and core_run_sync %b",
+                           clk_base - word3, seen_ring_at, pick(loaded, "loaded", "not loaded"),
+                           pick(reads[AFTER] == reads[BEFORE] + 8'd1, "posted", "not posted"), node_input_before,
+                           node_run_before);
+    where = $sformatf("rst_n falls at %0.3f ns, %0.3f ns %s the clk edge at %0.3f ns that loads the answer word of a read of %04h (%08h before the fall), ring_clk edge %0.3f ns %s that clk edge, first ring_clk edge %0.3f ns after the fall, node's first core_run flop %s: ",
+                      fall_at, before_fall ? fall_at - load_at : load_at - fall_at, pick(before_fall, "after", "before"),
+                      load_at, target_address, old, ring_at < load_at ? load_at - ring_at : ring_at - load_at,
+                      pick(ring_at < load_at, "before", "after"), first_edge - fall_at,
+                      pick(late, "forced to its old value for one ring_clk cycle", "as simulated"));
+    check("sender_place", placed ^ flip("sender_place"), {place_text, ", expected the point placed as planned"});
+
+    // a reset or partly reset word never completes the read
+    completed = number[AFTER] == reads[BEFORE] + 8'd1;
+    dropped = {number[AFTER], readback[AFTER]} === {number[BEFORE], readback[BEFORE]};
+    check("sender_answer", ((dropped || completed && before_fall && readback[AFTER] === old) && pending[AFTER] === 1'b0) ^
+                           flip("sender_answer"),
+          $sformatf("readback number %0d, data %08h, pending %b, was %0d, %08h, expected the read dropped%s",
+                    number[AFTER], readback[AFTER], pending[AFTER], number[BEFORE], readback[BEFORE],
+                    pick(before_fall, $sformatf(" or completed with %08h", old), "")));
+    if (trace) $display("  %s number %0d -> %0d, data %08h -> %08h", where, number[BEFORE], number[AFTER],
+                        readback[BEFORE], readback[AFTER]);
+    where = "";
+
+    sender_points++;
+    if (late) sender_late_points++;
+    if (completed) sender_completed++;
+    else sender_dropped++;
+  endtask
+
+  // a fall that lies within a quarter clk period of the next ring_clk edge is
+  // run again with the node's first core_run flop late, the rule of the
+  // write-after-read case
+  task automatic answer_sender_case();
+    real to_edge;
+    for (int fall_step = -1; fall_step <= 3; fall_step++)
+      for (int ring_step = -1; ring_step <= 2; ring_step++) begin
+        sender_point(fall_step, ring_step, 1'b0);
+        to_edge = SENDER_RING_NS + SENDER_FALL_NS + (ring_step + fall_step) * CLK_PERIOD / 4;
+        to_edge = to_edge - RING_PERIOD * $floor(to_edge / RING_PERIOD);
+        if (scheme_run_levels && to_edge < CLK_PERIOD / 4) sender_point(fall_step, ring_step, 1'b1);
+      end
+    $display("core reset, answer_sender: %0d points, rst_n falling from %0.2f ns after to %0.2f ns before the answer word's load, ring_clk edge from %0.2f ns before to %0.2f ns after it, %0d with the node's first core_run flop late, %0d completed, %0d dropped",
+             sender_points, CLK_PERIOD / 4 - SENDER_FALL_NS, SENDER_FALL_NS + 3 * CLK_PERIOD / 4,
+             CLK_PERIOD / 4 - SENDER_RING_NS, SENDER_RING_NS + 2 * CLK_PERIOD / 4, sender_late_points, sender_completed,
+             sender_dropped);
+  endtask
+
   initial begin
     int steps;
     void'($value$plusargs("reset=%s", reset_name));
@@ -1489,9 +1653,10 @@ module vtu_reset_race_tb;
         case_name == "write_after_read" && (reset_name != "core" || !is_read) ||
         case_name == "short_pulse" && (reset_name != "core" || access_name != "register") ||
         case_name == "ring_release" && (reset_name != "ring" || access_name != "register") ||
+        case_name == "answer_sender" && (reset_name != "core" || access_name != "read") ||
         case_name != "sweep" && case_name != "write_after_read" && case_name != "short_pulse" &&
-        case_name != "ring_release") begin
-      $display("unknown run %s %s %s: +case=sweep with +reset=ring or core and +access=register, table, read or table_read, +case=write_after_read with +reset=core and +access=read, table_read or level_read, +case=short_pulse with +reset=core +access=register, or +case=ring_release with +reset=ring +access=register",
+        case_name != "ring_release" && case_name != "answer_sender") begin
+      $display("unknown run %s %s %s: +case=sweep with +reset=ring or core and +access=register, table, read or table_read, +case=write_after_read with +reset=core and +access=read, table_read or level_read, +case=short_pulse with +reset=core +access=register, +case=ring_release with +reset=ring +access=register, or +case=answer_sender with +reset=core +access=read",
                reset_name, case_name, access_name);
       misses++;
       finish_run();
@@ -1501,6 +1666,7 @@ module vtu_reset_race_tb;
       if (case_name == "write_after_read") required = {"setup", "first_accept", "posted", "tally", "unsent", "read_outcome", "peek"};
       if (case_name == "short_pulse") required = {"reference", "setup", "short_place", "short_write", "short_others", "peek"};
       if (case_name == "ring_release") required = {"setup", "release_drop", "release_whole", "release_take", "peek"};
+      if (case_name == "answer_sender") required = {"reference", "setup", "sender_place", "sender_answer", "peek"};
       power_up();
       if (access == ACCESS_LEVEL_READ) begin
         ring_write(LEVEL4 + 16'(TARGET_WORD), 32'h4C00_0040);
@@ -1512,6 +1678,10 @@ module vtu_reset_race_tb;
         short_pulse_case();
       end
       if (case_name == "ring_release") ring_release_case();
+      if (case_name == "answer_sender") begin
+        reference_point();
+        answer_sender_case();
+      end
       compare_peeks();
       finish_run();
     end
