@@ -397,12 +397,17 @@ $(ECO_FLOW)/synth/vtu.v: $(ECO_FLOW)/synth.hash | $(KIT)/kit.done
 
 # ECO stage on the released final database, which it only reads
 $(ECO_FLOW)/eco.hash: $(FLOW)/final.hash FORCE
-	$(call stamp,$< eco/ring_reset.patch flow/ring_eco.tcl flow/routing.tcl flow/corners.tcl flow/common.tcl)
+	$(call stamp,$< eco/ring_reset.patch flow/ring_eco.tcl flow/ring_eco_neighbours.py flow/ring_eco_route.tcl flow/routing.tcl flow/corners.tcl flow/common.tcl)
 
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash | $(FLOW)/final.odb
 	@mkdir -p $(ECO_LOGS)
 	$(OPENROAD) flow/ring_eco.tcl > $(ECO_LOGS)/ring_eco.log 2>&1 || { grep -v ORD-2011 $(ECO_LOGS)/ring_eco.log | tail -20; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/ring_eco.log
+	openroad -python -exit -no_init -no_splash flow/ring_eco_neighbours.py $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_added.txt $(ECO_FLOW)/eco_neighbours.txt \
+	    > $(ECO_LOGS)/ring_eco_neighbours.log 2>&1 || { tail -20 $(ECO_LOGS)/ring_eco_neighbours.log; exit 1; }
+	grep "^neighbours:" $(ECO_LOGS)/ring_eco_neighbours.log
+	$(OPENROAD) flow/ring_eco_route.tcl > $(ECO_LOGS)/ring_eco_route.log 2>&1 || { grep -v ORD-2011 $(ECO_LOGS)/ring_eco_route.log | tail -20; exit 1; }
+	grep "^eco route:\|^route:" $(ECO_LOGS)/ring_eco_route.log
 
 # The released finish and view scripts name build/flow and build/views, so
 # they run from a folder whose build/ points at the ECO's outputs.

@@ -20,11 +20,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# global route of the released wiring, so that only the changed nets are
-# routed again in the incremental round below
-global_route -congestion_iterations 10 -allow_congestion
-global_route -start_incremental
-
 # netlist edits
 set changed {}
 set added {}
@@ -324,20 +319,14 @@ foreach inst [$block getInsts] {
 if {$moved} { error "eco: $moved released cells moved" }
 puts "eco: [llength $added] cells added: $added"
 
-# routing of the changed nets
-set rerouted {}
+# changed nets and new cells for the route stage
+set channel [open $out/eco_changed.txt w]
 foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    lappend rerouted $name
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$block findNet $name] ne "NULL"} { puts $channel $name }
 }
-puts "eco: [llength $rerouted] nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $out/ring_eco_congestion.rpt
-route_until_clean $out/ring_eco_drc.rpt
-antenna_rounds 3 $out/ring_eco_antenna_drc.rpt
-set antennas [antenna_count]
-puts "eco: $antennas antenna violations"
-global_connect
-
-write_db $out/eco.odb
+close $channel
+set channel [open $out/eco_added.txt w]
+puts -nonewline $channel [join $added \n]
+close $channel
+puts "eco: [dict size $changed] nets changed"
+write_db $out/eco_placed.odb
