@@ -12,15 +12,17 @@ source flow/routing.tcl
 
 set route_passes 30
 
-# global route of the released wiring, as guides for the nets that are
-# routed again
-global_route -congestion_iterations 10 -allow_congestion
-global_route -start_incremental
-
-# the changed nets and the nets whose wires cross a new cell lose their wires
+# The changed nets and the nets whose wires cross a new cell lose their wires
+# ahead of the global route, which then gives them guides among the released
+# wiring, and an empty incremental step follows it, as in the antenna stage.
+# The reset nets lose theirs too: every router stop on a pin without an
+# access point (DRT-1231) in a session that reads a routed database was on
+# the RESET_B pin of an sdfrbp flop whose net kept its wires, and trials on
+# the released route stage's database stopped so with and without the edits.
 set rerouted {}
 foreach list {eco_changed.txt eco_neighbours.txt} {
-    foreach name [split [string trim [read [set channel [open $out/$list]]]] \n] {
+    set channel [open $out/$list]
+    foreach name [split [string trim [read $channel]] \n] {
         if {$name eq "" || [dict exists $rerouted $name]} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "eco route: no net $name" }
@@ -29,7 +31,11 @@ foreach list {eco_changed.txt eco_neighbours.txt} {
     }
     close $channel
 }
-puts "eco route: [dict size $rerouted] nets rerouted: [dict keys $rerouted]"
+set reset_nets [unroute_reset_nets]
+foreach name $reset_nets { dict set rerouted $name 1 }
+puts "eco route: [llength $reset_nets] reset nets and [expr {[dict size $rerouted] - [llength $reset_nets]}] changed or crossing nets rerouted, [dict size $rerouted] in all: [dict keys $rerouted]"
+global_route -congestion_iterations 10 -allow_congestion
+global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/ring_eco_congestion.rpt
 
 # clock trunk rule

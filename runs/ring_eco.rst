@@ -1,0 +1,47 @@
+Release 1.1: the ring-reset ECO
+================================
+
+Release 1.0 cleared the core end of the ring crossing from ``ring_rst_n`` without a clock, while the registers that a request writes are reset by ``rst_n`` only, and cleared the ring node's request state from ``rst_n`` in the same way. A clear that reached some of those flops before a clock edge and others after it could apply a register or table write with part of its address or data cleared, or complete a read with a stale answer. Release 1.1 closes this as a functional ECO on the released final database. ``rtl/`` stays as released, the change is the patch ``eco/ring_reset.patch`` that ``make eco-rtl`` applies to a copy, and the ECO database has its own sign-off configuration, ``signoff/vtu_ring_eco.toml``.
+
+Fault on the released RTL
+-------------------------
+
+``make reset-race-released`` runs the reset-race bench (``tb/vtu_reset_race_tb.sv``) on the released ``rtl/``. The bench brings each reset to each group of flops that it clears asynchronously at its own instant, 50 ps either side of each edge of the receiving clock, and sweeps that instant in quarter cycles across a register write, a table write and a register and table read. On the released RTL it reports the race, among others:
+
+.. code-block:: text
+
+   MISS others at 123226.161 ns: ring reset at 3.00 clk cycles from the first clk edge after word 3, held_address and held_data early, the rest late, write to 0205 <- 00ab055b: registers or table words changed by no whole request: CONTROL 00000001 -> 00000000 (expected 00000001);
+   MISS answer at 105985.299 ns: core reset at 1.00 ring_clk cycles from the ring_clk edge that takes word 3, answer synchronizer early, the rest late, read of 1a40: the read completed with 003cff96, while 1a40 held 1c3ce396
+
+The first is the race itself: with the held address and data cleared just before the apply edge and the seen toggle just after it, the core writes 0 to ``CONTROL`` (clearing ``ENABLE``) and counts the write. The second is the mirror case on the ring side. ``make reset-race`` runs the same bench on the patched copy and passes, and CI runs both.
+
+Change
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``vtu_config``
+     - The crossing (request synchronizer, seen toggle, held request, answer state, ``table_issued``) has no asynchronous reset. ``crossing_run`` is the AND of three levels, each sampled by two plain ``clk`` flops: the core's synchronized reset, the ``clk`` copy of the ring reset, and the ring node's ``core_run``. It qualifies the access decode, and while it is low the answer state follows the request synchronizer and ``table_issued`` is cleared, so a request in the crossing is dropped. The answer toggle leaves one ``clk`` edge after its word (``answer_state`` to ``answer_toggle``).
+   * - ``vtu_ring_node``
+     - The handshake is cleared by the ring reset only. ``core_run`` samples the ring copy of the core reset in two plain ``ring_clk`` flops. It refuses frames, qualifies posting and completion, and clears pending.
+   * - ``vtu``
+     - ``core_run`` of the ring node goes to the configuration unit.
+
+The review before the ECO stage found R24 to R27 (``doc/design_review.rst``). R24, an accepted write lost after a short core reset, was fixed in the patch by the third level of ``crossing_run``; the other three changed the specification.
+
+ECO stage
+---------
+
+The stage reads the database that ``make signoff`` builds for release 1.0 (``build/flow/final.odb``) and writes ``build/eco/flow/eco.odb``. Its steps:
+
+1. ``flow/ring_eco.tcl`` takes the fill out and edits the netlist. Where a register's next-state function changed, the patched copy's netlist (synthesised with the released settings into ``build/eco/flow/synth/vtu.v``) differs from the released one only at the nets that the patch names, so the stage makes those edits rather than copying whole cones: the crossing's clear gate becomes a tie cell, which holds the old reset tree high; six run flops and an AND3 make ``crossing_run``; an AND2 qualifies the access decode at the XOR of the seen toggle and the answer; the released answer flop becomes ``answer_state`` with a MUX2 ahead of it, and a new flop sends it; an AND2 clears ``table_issued``; in the ring node two run flops drive the status gates, an AND2 qualifies the not-outstanding net that enables posting and completion, and an AND2 clears pending. It places the 16 new cells with every other cell locked, checks that no released cell moved, and writes ``eco_placed.odb``.
+2. ``flow/ring_eco_neighbours.py`` lists the nets whose li1 or met1 wires cross a new cell.
+3. ``flow/ring_eco_route.tcl`` removes the wires of the changed and crossing nets, routes them, repairs antennas on them, and writes ``eco.odb``. ``flow/finish.tcl``, ``flow/extract.tcl``, ``flow/stream.py`` and ``flow/views.tcl`` then run unchanged on it, from ``build/eco/root``, whose ``build/`` points at the ECO's outputs.
+
+Goals
+-----
+
+The goals of ``signoff/vtu_ring_eco.toml`` were set from the patch before the first run. The patch adds 16 cells and removes one gate, and the released answer flop takes the name ``answer_state``, which the frozen check counts as one cell removed and one added: 17 added and 2 removed, with up to a handful of antenna diodes, so at most 40 added and 5 removed. Nothing is resized or moved. The patch changes 29 nets, and up to about 40 more cross the new cells or are ripped up by the router, so at most 300 rerouted.
