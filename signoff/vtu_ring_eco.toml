@@ -91,8 +91,8 @@ reason = "every edit adds or removes whole 4-byte tags, so the two low bits of t
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5"]
-except = ["u_config/core_run_sync*", "u_config/ring_run_sync*", "u_config/eco_*", "u_config/answer_toggle*", "u_config/answer_state*", "u_config/_8595_", "u_ring_node/core_run_sync*", "u_ring_node/eco_*", "FILLER*"]
-reason = "the patch adds six synchronizer flops, the answer sender and eight gates, removes the clear gate of the core end, renames the released answer flop to answer_state, and the fill is placed again around the new cells"
+except = ["u_config/core_run_sync*", "u_config/ring_run_sync*", "u_config/node_run_sync*", "u_config/answer_toggle*", "u_config/answer_state*", "u_config/_8595_", "u_ring_node/core_run_sync*"]
+reason = "the patch adds eight run flops and the answer sender to the clock tree, removes the clear gate of the core end, and renames the released answer flop to answer_state"
 
 [[goal]]
 figure = "cells_added"
