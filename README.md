@@ -45,7 +45,9 @@ Open, outside the sign-off checks:
 
 - The global route ends with congested gcells in the header boxes that the root's cells overlap (287 before its repair, as in the fifth to eighth passes), where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record). The last slew misses of the seventh pass sat on nets that detour through them.
 - Two mutants survive the bench (a lane-B capture of the port table in the empty position of a write slot, and the core's copy of the held request on every cycle while the synchronized toggle is 1). Neither can be told apart from the design at the ports; the fifth pass's run record gives the reasoning.
-- A ring reset that falls within a `clk` cycle of the core's capture of a request could apply a wrong register write in silicon, since the held request clears without a clock and the core registers are reset by `rst_n` only (the integration notes give the rule for the ring master). The hazard bench (`make hazard`, `tb/vtu_hazard_tb.sv`) sweeps `ring_rst_n` in quarter `clk` steps from 0.75 cycles before to 7 cycles after the first `clk` edge that follows the ring edge taking word 3, for a register write and a table write, with both orders at each `clk` edge. In RTL simulation every request was dropped or applied whole, `WRITE_COUNT` agreed, and `ENABLE` and the neighbouring words held at all 80 points. A zero-delay simulation cannot show the reset reaching the core's flops at different times, which is the race itself, and no timed netlist simulation has been run, so the item stays open. The same bench sends write frames back to back at the nominal 75 to 20 MHz ratio at sixteen ring phases and applies both resets on shared clock edges, and found no miss. Between the slot request and the slot edge a ring reset drops a table write after `in_b_ready` has already been low for its cycle, so lane B loses one window with no access. The interface specification now states that outcome (a slot counts as taken at its slot edge). Outside the specification, with `ring_clk` above about 21.7 MHz (a ratio of 3.45 and below), some table read answers came back later than 8 ring cycles, and from about 3.3 some reads returned the answer of the read before (informal runs of the same bench, not committed).
+- Release 1.1 is not signed off yet (see below): its ECO stage and checks ran on this session's build of release 1.0, and the release build of both configurations from a clean checkout has not run.
+- Release 1.0's ring-reset race stays in that release. Release 1.1 closes it in RTL: `make reset-race` passes on the patched RTL and `make reset-race-released` shows the released RTL applying a write of 0 to `CONTROL` (both in CI). The bench runs on RTL with the reset brought to each group of flops at its own instant and first-stage flops forced to resolve late where the case needs it; no timed simulation of the ECO's final netlist has been run.
+- The answer toggle of release 1.1 leaves one `clk` edge after its word, so every read answer takes one `clk` cycle longer than in release 1.0. At the nominal clocks the specification's figures still hold (a write leaves the crossing within 3 `ring_clk` cycles with 6.7 ns to spare, a read answers within 8). The informal 1.0 runs that found late answers above about 21.7 MHz were not repeated, and the threshold is lower by about one `clk` period's share.
 - 396 `buf_4` cells drive nets with no load. Their source was traced in the final netlist of the seventh pass: 392 sit on the input window bits (196 in each lane, the 256 bits less the 60 that the key builder reads), since each header pipe passes its first stage's window out through its `input_window` port and, with the units' hierarchy kept through synthesis, the flow's pass-through buffering (`insbuf`) buffers that port; the other 4 sit on the first and second trie levels' unread `mac_based` outputs. They were not removed, since the fix changes the netlist.
 - `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape).
 - A new session that reads the final database and reroutes nets meets router stops on wires that it reads as diagonal (DRT-1010), which the eco stage's own session never met. On a copy of the sixth pass's database the retry in `flow/routing.tcl` had not converged after seven attempts (the seventh pass's run record). An extraction in the same session ahead of `write_db` drops the router's patches from the written database (the eighth pass's run record), which may be related and was not tested against it.
