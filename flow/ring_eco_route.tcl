@@ -33,31 +33,29 @@ foreach list {eco_changed.txt eco_neighbours.txt} {
 }
 set reset_nets [unroute_reset_nets]
 foreach name $reset_nets { dict set rerouted $name 1 }
+
+# clock trunks
+# Read back from a routed database, the wide wires of the clock_trunk rule
+# draw same-net spacing markers from the detailed router that neither the
+# session that drew them nor the sign-off deck reports (about 40 on met3),
+# and the router then reroutes parts of the trunks. With the rule taken off
+# for the route, it rerouted them at the default width, and the clk arrival
+# at ff moved by 0.1 ns. The trunks are therefore routed again here under
+# their rule, as the released eco stage routes them.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    puts "eco route: clock trunk [$net getName] rerouted under its rule"
+}
 puts "eco route: [llength $reset_nets] reset nets and [expr {[dict size $rerouted] - [llength $reset_nets]}] changed or crossing nets rerouted, [dict size $rerouted] in all: [dict keys $rerouted]"
 global_route -congestion_iterations 10 -allow_congestion
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/ring_eco_congestion.rpt
 
-# clock trunk rule
-# Read back from a routed database, the wide trunk wires of the clock_trunk
-# rule draw same-net spacing markers from the detailed router that neither the
-# session that drew them nor the sign-off deck reports (about 40 on met3), and
-# the router then reroutes the trunks. The rule is taken off for this route
-# and put back before the database is written.
-set trunk_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    dict set trunk_rules [$net getName] $rule
-    $net setNonDefaultRule NULL
-}
-puts "eco route: rule taken off [dict size $trunk_rules] clock nets: [dict keys $trunk_rules]"
 route_until_clean $out/ring_eco_drc.rpt
 antenna_rounds 3 $out/ring_eco_antenna_drc.rpt
 puts "eco route: [antenna_count] antenna violations"
-dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-}
 global_connect
 
 write_db $out/eco.odb

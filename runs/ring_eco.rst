@@ -45,3 +45,55 @@ Goals
 -----
 
 The goals of ``signoff/vtu_ring_eco.toml`` were set from the patch before the first run. The patch adds 16 cells and removes one gate, and the released answer flop takes the name ``answer_state``, which the frozen check counts as one cell removed and one added: 17 added and 2 removed, with up to a handful of antenna diodes, so at most 40 added and 5 removed. Nothing is resized or moved. The patch changes 29 nets, and up to about 40 more cross the new cells or are ripped up by the router, so at most 300 rerouted.
+
+Route
+-----
+
+Three trials on the released route stage's database (``build/flow/route.odb``, in scratch folders) set the route step before it ran on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - a detailed route after rerouting one net of the released design, no edit
+     - stopped on DRT-1231 at ``u_config/matcher_type[97]`` RESET_B; 7 markers at 30% of the first pass, most of them same-net spacing on the met3 wires of the clock trunks (``clk_root_1_out``, ``clk_root_2_out``, ``net1``), which the route stage had left with none
+   * - the edits, the changed nets rerouted after the global route, retries on DRT-1231
+     - three stops on DRT-1231, each on an sdfrbp RESET_B pin, then 215 markers after 30 passes, most of them shorts between the new cells or changed nets and released wires
+   * - the same with the crossing nets rerouted too
+     - 272 markers after 30 passes
+   * - the changed, crossing and reset nets unrouted ahead of the global route, with an empty incremental step after it
+     - no stop, no marker after six passes
+
+On the final database the route step unrouted 100 reset nets, the 3 clock trunks and 58 changed or crossing nets (161 in all). The detailed router went from 2,060 markers to none in four passes, with no stop on DRT-1231 or DRT-1010. One antenna round placed 4 diodes and routed them with no marker. The step took about 17 minutes on 8 threads, most of it in the global route and the two detailed routes.
+
+A first run on the final database took the clock trunk rule off for the route instead of rerouting the trunks. The router then rerouted parts of the trunks at the default width (``clk_root_2_out`` went from 905 to 760 um), the ``clk`` arrival at the launch flop of the worst hold path fell from 1.001 to 0.901 ns at ff, and hold dropped to +0.003 ns in the flow's timing. That database was discarded, and the route step now reroutes the trunks under their rule, as the released eco stage does.
+
+DRT-1010
+--------
+
+No detailed route of this work, on the route stage's database or on the final one, stopped on a wire read as diagonal. A scan of every wire of the final database with the database's own wire decoder found no diagonal segment. The seventh pass's run record found the reported segment joining the first point of a path that carries an extension to a point of another path of the same net; 521 nets of the route stage's database hold a later path that starts on an extended point, and none of them stopped the router. The cause was therefore not found. The ECO's route starts from wires that it removed itself for every net it reroutes, and it met no DRT-1010.
+
+Timing and checks of the ECO database
+-------------------------------------
+
+From the flow's own extraction (``build/eco/flow/final_func.rpt`` and ``final_shift.rpt``), against the released database built in the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 database
+     - ECO database
+   * - setup at ss, func
+     - +0.646 ns
+     - +0.601 ns
+   * - hold at ff, func
+     - +0.108 ns
+     - +0.087 ns
+   * - setup at ss, shift
+     - +6.332 ns
+     - +6.327 ns
+
+The worst setup path of the ECO database ends at ``u_root/entries[988]`` D, a root register write, which now passes the access decode's new AND2.
+

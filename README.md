@@ -58,6 +58,14 @@ Release 1.0 is the commit that carries this section. Its RTL, constraints, flow 
 
 The hand-off is what `make views` builds into `build/views` from the final database: the GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in a session of its own, without the ports' driving cells), the final netlist, SPEF at the three corners, plain SDC of the functional and shift modes, the pin orders and the kit view script. The integration notes describe each view, the block's placement, power, clocks, resets and test, and what a chip team meets when it loads them. No view is committed. `make signoff` rebuilds them, with everything else, from the committed files in about five hours on 15 cores.
 
+## Release 1.1
+
+Release 1.1 closes release 1.0's ring-reset race as a functional ECO on the released database. `rtl/` and every flow stage of release 1.0 stay as they are, so `make` still builds the released database. The RTL change is `eco/ring_reset.patch`, and the bench change for its moved reset windows is `eco/bench.patch`; `make eco-rtl` applies both to copies in `build/eco`. Each reset now reaches the other domain's end of the crossing only as a level sampled by two plain flops of that domain, the crossing has no asynchronous clear from the other domain, and the answer toggle leaves one `clk` edge after its word. The interface chapter gives the reset outcomes at every instant and the reset-domain rule, the design review lists the four findings of the review of the patch (R24 to R27), and `runs/ring_eco.rst` is the run record.
+
+The ECO stage (`make eco-stage`: `flow/ring_eco.tcl`, `flow/ring_eco_neighbours.py`, `flow/ring_eco_route.tcl`) reads the released final database, adds 16 cells, removes one gate, renames the released answer flop, places the new cells with every released cell locked, and reroutes the changed nets, the nets whose wires cross a new cell, the reset nets and the clock trunks. The released finish, extraction, GDS and view scripts then run unchanged on its database (`make eco-views`). `signoff/vtu_ring_eco.toml` includes the same locked limits, takes the patched copy's netlist as the synthesis netlist for equivalence, and has a frozen table against the released database. `make signoff` builds release 1.0, then the ECO, and runs both configurations and each design's own checks side by side.
+
+ECO_FIGURES
+
 ## RTL freeze
 
 The RTL was frozen at `6f67230`. Its netlist has 39,768 cells and 10 macros, with 392,772 um2 of cells by their Liberty areas (400,066 um2 by their LEF outlines, which the floorplan uses) and 1,907,126 um2 of macros. The plan's 45% rule and 3:2 outline then give a core of 2,773.34 by 1,849.60 um inside a die of 2,793.58 by 1,871.36 um, which the floorplan stage sets as fixed figures (`620fe72`). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. One has landed: `10ae0a4` captures the ring's held request into core registers one cycle after its toggle leaves the synchronizer, for the setup miss of the fourth pass's slack report on the ring's register read of `ROOT`. Its netlist has 50 more flops.
@@ -68,7 +76,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --early` on the placed database, the four-state reset check and the hazard bench. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make hazard` (resets against a request in the crossing, back-to-back writes and resets on clock edges), `make check-clock`, and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`, and `make hazard-case`, which runs the hazard bench once for each line of `tests/cases/hazard_wrong_expectations` with that check's expectation made wrong).
+It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants` on both configurations (release 1.0 and the patched copy of release 1.1, side by side), `signoff run --early` on the placed database, the four-state reset check and the hazard bench on both designs, and the reset-race bench: on the patched copy (`make reset-race`), on the released RTL, where it must find the race (`make reset-race-released`), and on the patched copy without the core_run echo and without the answer sender flop, where it must fail (`make reset-race-echo-case`, `make reset-race-sender-case`). Local CI from a clean clone with an empty HOME took 16 minutes beside a flow run. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make hazard` (resets against a request in the crossing, back-to-back writes and resets on clock edges), `make check-clock`, `make eco-rtl` (the patched copies of `rtl/` and `tb/` in `build/eco`), `make eco-synth`, `make eco-stage`, `make eco-final`, `make eco-gds` and `make eco-views` (release 1.1's ECO on the released final database, into `build/eco`), `make hazard-eco`, `make xcheck-eco`, `make reset-race-case` (each check of the reset-race bench on a wrong expectation from `tests/cases/reset_race_wrong_expectations`), `make hazard-eco-case`, and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`, and `make hazard-case`, which runs the hazard bench once for each line of `tests/cases/hazard_wrong_expectations` with that check's expectation made wrong).
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. On 15 cores the release build took 30 minutes from synthesis to the scan stage, 3 for the tree, 17 for global route with its repair, 26 for detailed route, 59 for the antenna stage, 118 for the eco stage, 8 for fill, extraction and GDS, and 52 for the sign-off steps side by side, with DRC last: 5 hours 13 minutes in all.
 
