@@ -122,6 +122,24 @@ proc qualify_input {name pin master cell_name qualifier net_name} {
     attach $cell X $qualified
 }
 
+# a buffer beside the driver takes every load of its net
+proc buffer_loads {driver pin name net_name} {
+    set net [pin_net $driver $pin]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set buffered [new_net $net_name]
+    touch $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set cell [add_cell buf_4 $name $driver]
+    attach $cell A $net
+    attach $cell X $buffered
+}
+
 proc add_sync {prefix clock_of input near} {
     set clock [pin_net $clock_of CLK]
     set signal $input
@@ -290,6 +308,12 @@ foreach iterm [[pin_net {u_ring_node/u_answer_sync/q$_DFF_PN0_} Q] getITerms] {
 if {[llength $not_outstanding] != 1} { error "eco: answer_sync reaches xnor gates $not_outstanding" }
 qualify_loads [lindex $not_outstanding 0] Y and2_1 u_ring_node/eco_not_outstanding $ring_core_run u_ring_node/not_outstanding
 qualify_input $pending D and2_1 u_ring_node/eco_pending_next $ring_core_run u_ring_node/pending_next
+
+# Both levels that cross the die into the configuration unit get a buffer
+# at their driver: a first run left 1.06 ns of slew at ss on the ring reset's
+# clk copy (a nand2_1 output) and 0.91 ns on core_run (a dfxtp_1 output).
+buffer_loads u_ring_reset_core/_7_ Y u_config/eco_ring_rst_buffer u_config/ring_rst_core_buffered
+buffer_loads {u_ring_node/core_run_sync\[1\]$_DFF_P_} Q u_ring_node/eco_core_run_buffer u_ring_node/core_run
 
 # the released scan chains stay as they are, and the new flops are not scanned
 global_connect
