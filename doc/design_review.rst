@@ -131,7 +131,7 @@ The plan was reviewed before design work by readers who had no part in it and wo
 Release 1.1 reset change
 ------------------------
 
-The patch that makes the crossing see each reset only at clock edges was reviewed before the ECO stage ran, by a reader who had no part in it and had only the requirements, the specification and the patch. The reader worked each reset one cycle before, at and one cycle after the capture of a register write and of a table write, each reset released in the first cycle of a new request, both resets together, each reset during a register and a table read's answer, short pulses and power-up, by hand with each first synchronizer stage resolved both ways, and then in Icarus on the crossing's units alone (lanes, macros and root left out). R24 to R27 are its findings. The patch and the specification were changed for each before the ECO database was built.
+The patch that makes the crossing see each reset only at clock edges was reviewed before the ECO stage ran, independently of its writing and from the requirements, the specification and the patch alone. The review worked each reset one cycle before, at and one cycle after the capture of a register write and of a table write, each reset released in the first cycle of a new request, both resets together, each reset during a register and a table read's answer, short pulses and power-up, by hand with each first synchronizer stage resolved both ways, and then in Icarus on the crossing's units alone (lanes, macros and root left out). R24 to R27 are its findings. The patch and the specification were changed for each before the ECO database was built.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The VTU is delivered as a hard block, ``vtu``, of 2,793.58 by 1,871.36 um on sky130hd. It holds its own standard cells, power grid and ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. ``make views`` builds the hand-off views from the final database into ``build/views``:
+The VTU is delivered as a hard block, ``vtu``, of 2,793.58 by 1,871.36 um on sky130hd. It holds its own standard cells, power grid and ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Release 1.1's views come from its ECO database: ``make eco-views`` builds them into ``build/eco/views`` with the same scripts as release 1.0's ``make views``, which builds them from the released database into ``build/views``. Both sets hold these files, with the same ports, pins and outline:
 
 .. list-table::
    :header-rows: 1

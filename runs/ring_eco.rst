@@ -97,3 +97,30 @@ From the flow's own extraction (``build/eco/flow/final_func.rpt`` and ``final_sh
 
 The worst setup path of the ECO database ends at ``u_root/entries[988]`` D, a root register write, which now passes the access decode's new AND2.
 
+Sign-off runs
+-------------
+
+``signoff run signoff/vtu_ring_eco.toml`` ran on the first ECO database (scripts of ``0591aa2``) and ended ``SIGNOFF FAIL vtu-ring-eco: 29 passed; failed: electrical, record``. Every check passed but two:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 518 s
+           fail slew/func/ss_100C_1v60: 8 pins over; worst u_config/ring_run_sync[0]$_DFF_P_/D 1.063 ns (at most 0.5), u_ring_reset_core/_7_/Y 1.062 ns (at most 0.5)
+   PASS  lvs          10 of 10 items passed, 1549 s
+   PASS  drc          3 of 3 items passed, 2550 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+The eight pins sit on two nets that the patch draws across the die: the ``clk`` copy of the ring reset, from the reset synchronizer's ``nand2_1`` near the south pins to the first run flop beside the configuration unit, and ``core_run``, from a ``dfxtp_1`` in the ring node to the status gates and the configuration unit's first echo flop. ``7882196`` puts a ``buf_4`` beside each driver. The record check has no row for the ECO yet, since ``--record`` belongs to the release build. Frozen figures of that run: 17 cells added, 2 removed, none resized or moved, 241 nets rerouted, all within the goals.
+
+The second ECO database (``7882196``) was built in a clean clone of that commit whose ``build/flow`` pointed at the same release 1.0 database, and judged with every check but bench, coverage, mutants, gatesim, rtl, drc and lvs, which take most of an hour together and which the buffers do not touch. It ended ``SIGNOFF FAIL vtu-ring-eco: 22 passed; failed: goals``, and the goals failed only on the bench's three figures, which a run without the bench does not measure. Electrical passed 19 of 19 items with no slew pin over, setup was +0.579 ns at ss and hold +0.082 ns at ff, IR drop 0.48%, and the frozen check passed with 19 cells added, 2 removed, none resized or moved and 243 nets rerouted.
+
+Own checks on the ECO databases: scan shift through all 17 chains passed on both, the clock report gave 3.289 and 3.316 ns of insertion and 0.556 and 0.577 ns of skew at ss (limits 3.5 and 0.6 ns), and the kit view and floorplan checks passed on the first. The hand-off views were written from the first database and were not loaded in a chip-level check.
+
+Not run
+-------
+
+* The release build: ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO and runs both configurations and each design's own checks. It is the first step of the next session.
+* ``signoff run --record`` and ``--release`` on the ECO configuration, and DRC, LVS, gatesim and the bench checks on the second ECO database.
+* A timed simulation of the ECO's final netlist. The reset-race bench runs on RTL, with first-stage resolution forced late where a case needs it.
+* The informal runs above the nominal ``ring_clk``, which found late read answers above about 21.7 MHz in release 1.0.

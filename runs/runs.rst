@@ -316,3 +316,23 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0 router markers, DRC and LVS clean
      - 0.723
      - Eighth pass: the last slew pins and the release build
+   * - release 1.1 ECO on the release 1.0 database, first database
+     - ``0591aa2``
+     - ECO stage to GDS; ``signoff run`` on the ECO configuration: FAIL, 29 passed, 8 slew pins at ss on the two run levels that cross the die (worst 1.063 ns), record has no row; DRC and LVS clean; 17 cells added, 241 nets rerouted
+     - +0.601
+     - 0.000
+     - +0.077 (ff)
+     -
+     - 0 router markers, DRC and LVS clean
+     - 0.723
+     - Release 1.1: the ring-reset ECO
+   * - release 1.1 ECO, second database
+     - ``7882196``
+     - ECO stage to GDS with a buffer on each run level that crosses the die; ``signoff run`` without bench, coverage, mutants, gatesim, rtl, drc and lvs: 22 passed, goals failed only on the bench figures that the run left out; no slew pin over; clock insertion 3.316 ns, skew 0.577 ns (own report); 19 cells added, 243 nets rerouted
+     - +0.579
+     - 0.000
+     - +0.082 (ff)
+     -
+     - 0 router markers, DRC and LVS not run
+     - 0.723
+     - Release 1.1: the ring-reset ECO

@@ -50,7 +50,7 @@ Open, outside the sign-off checks:
 - The answer toggle of release 1.1 leaves one `clk` edge after its word, so every read answer takes one `clk` cycle longer than in release 1.0. At the nominal clocks the specification's figures still hold (a write leaves the crossing within 3 `ring_clk` cycles with 6.7 ns to spare, a read answers within 8). The informal 1.0 runs that found late answers above about 21.7 MHz were not repeated, and the threshold is lower by about one `clk` period's share.
 - 396 `buf_4` cells drive nets with no load. Their source was traced in the final netlist of the seventh pass: 392 sit on the input window bits (196 in each lane, the 256 bits less the 60 that the key builder reads), since each header pipe passes its first stage's window out through its `input_window` port and, with the units' hierarchy kept through synthesis, the flow's pass-through buffering (`insbuf`) buffers that port; the other 4 sit on the first and second trie levels' unread `mac_based` outputs. They were not removed, since the fix changes the netlist.
 - `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape).
-- A new session that reads the final database and reroutes nets meets router stops on wires that it reads as diagonal (DRT-1010), which the eco stage's own session never met. On a copy of the sixth pass's database the retry in `flow/routing.tcl` had not converged after seven attempts (the seventh pass's run record). An extraction in the same session ahead of `write_db` drops the router's patches from the written database (the eighth pass's run record), which may be related and was not tested against it.
+- DRT-1010 (wires read as diagonal when a new session reroutes the final database) was not met by release 1.1's ECO route, which reroutes every net that it touches from removed wires, nor in its trials on the route stage's database. Its cause was not found: the final database holds no diagonal segment by its own wire decoder, and the pattern that the seventh pass's run record named (a later path starting on an extended point) is in 521 nets of the route stage's database without stopping the router. The ECO run record gives the trials.
 
 ## Release 1.0
 
@@ -64,7 +64,22 @@ Release 1.1 closes release 1.0's ring-reset race as a functional ECO on the rele
 
 The ECO stage (`make eco-stage`: `flow/ring_eco.tcl`, `flow/ring_eco_neighbours.py`, `flow/ring_eco_route.tcl`) reads the released final database, adds 16 cells, removes one gate, renames the released answer flop, places the new cells with every released cell locked, and reroutes the changed nets, the nets whose wires cross a new cell, the reset nets and the clock trunks. The released finish, extraction, GDS and view scripts then run unchanged on its database (`make eco-views`). `signoff/vtu_ring_eco.toml` includes the same locked limits, takes the patched copy's netlist as the synthesis netlist for equivalence, and has a frozen table against the released database. `make signoff` builds release 1.0, then the ECO, and runs both configurations and each design's own checks side by side.
 
-ECO_FIGURES
+Release 1.1 is not signed off yet. Its ECO stage and checks ran this session on the release 1.0 database that `make final` rebuilt from an empty `build/`, started at `196ceaa` (its flow timing equals the release build's: setup +0.646 ns at ss, hold +0.108 ns at ff). Two ECO databases were judged:
+
+| Check | First ECO database (`0591aa2`) | Second ECO database (`7882196`, run in a clean clone of that commit beside the first) |
+|---|---|---|
+| signoff checks run | all | all but bench, coverage, mutants, gatesim, rtl, drc and lvs, which the stage does not change between the two |
+| verdict | `SIGNOFF FAIL`: 29 passed; failed electrical (8 pins over the 0.5 ns slew limit at ss, worst 1.063 ns, on the two run levels that cross the die) and record (no row for the ECO yet) | `SIGNOFF FAIL`: 22 passed; goals failed only on the three bench figures, since the bench was left out of the run |
+| setup at ss, hold at ff | +0.601 ns, +0.077 ns | +0.579 ns, +0.082 ns |
+| slew | 8 pins over | none over |
+| DRC, LVS | clean, clean (10 of 10) | not run |
+| equivalence with the patched copy's netlist, RTL match, crossings, structure | pass | pass (RTL match not run) |
+| frozen against the released database | pass: 17 cells added, 2 removed, 0 resized, 0 moved, 241 nets rerouted | pass: 19 added, 2 removed, 0 resized, 0 moved, 243 rerouted |
+| IR drop, power | 0.48%, 104.94 mW | 0.48%, 104.94 mW |
+| clock insertion and skew at ss (own clock report) | 3.289 ns, 0.556 ns | 3.316 ns, 0.577 ns |
+| scan shift, 17 chains, kit view, floorplan | pass | scan shift pass (the rest not run) |
+
+The fix between the two is a buffer at the driver of each run level that crosses the die (`7882196`). The release build (`make signoff` from a clean checkout, both configurations side by side), `signoff run signoff/vtu_ring_eco.toml --record` and `--release` on its ECO are still to run, and start the next session.
 
 ## RTL freeze
 
