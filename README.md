@@ -49,6 +49,7 @@ Open, outside the sign-off checks:
 - Release 1.0's ring-reset race stays in that release. Release 1.1 closes it in RTL: `make reset-race` passes on the patched RTL and `make reset-race-released` shows the released RTL applying a write of 0 to `CONTROL` (both in CI). The bench runs on RTL with the reset brought to each group of flops at its own instant and first-stage flops forced to resolve late where the case needs it; no timed simulation of the ECO's final netlist has been run.
 - The answer toggle of release 1.1 leaves one `clk` edge after its word, so every read answer takes one `clk` cycle longer than in release 1.0. At the nominal clocks the specification's figures still hold (a write leaves the crossing within 3 `ring_clk` cycles with 6.7 ns to spare, a read answers within 8). The informal 1.0 runs that found late answers above about 21.7 MHz were not repeated, and the threshold is lower by about one `clk` period's share.
 - 396 `buf_4` cells drive nets with no load. Their source was traced in the final netlist of the seventh pass: 392 sit on the input window bits (196 in each lane, the 256 bits less the 60 that the key builder reads), since each header pipe passes its first stage's window out through its `input_window` port and, with the units' hierarchy kept through synthesis, the flow's pass-through buffering (`insbuf`) buffers that port; the other 4 sit on the first and second trie levels' unread `mac_based` outputs. They were not removed, since the fix changes the netlist.
+- During this session's rebuild, the release 1.0 eco stage left three 900-byte files with unreadable names in the checkout's top folder (at three times during its run). They were deleted before their content was read, and their source was not traced.
 - `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape).
 - DRT-1010 (wires read as diagonal when a new session reroutes the final database) was not met by release 1.1's ECO route, which reroutes every net that it touches from removed wires, nor in its trials on the route stage's database. Its cause was not found: the final database holds no diagonal segment by its own wire decoder, and the pattern that the seventh pass's run record named (a later path starting on an extended point) is in 521 nets of the route stage's database without stopping the router. The ECO run record gives the trials.
 
