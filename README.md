@@ -50,7 +50,7 @@ Open, outside the sign-off checks:
 - The answer toggle of release 1.1 leaves one `clk` edge after its word, so every read answer takes one `clk` cycle longer than in release 1.0. At the nominal clocks the specification's figures still hold (a write leaves the crossing within 3 `ring_clk` cycles with 6.7 ns to spare, a read answers within 8). The informal 1.0 runs that found late answers above about 21.7 MHz were not repeated, and the threshold is lower by about one `clk` period's share.
 - 396 `buf_4` cells drive nets with no load. Their source was traced in the final netlist of the seventh pass: 392 sit on the input window bits (196 in each lane, the 256 bits less the 60 that the key builder reads), since each header pipe passes its first stage's window out through its `input_window` port and, with the units' hierarchy kept through synthesis, the flow's pass-through buffering (`insbuf`) buffers that port; the other 4 sit on the first and second trie levels' unread `mac_based` outputs. They were not removed, since the fix changes the netlist.
 - During this session's rebuild, the release 1.0 eco stage left three 900-byte files with unreadable names in the checkout's top folder (at three times during its run). They were deleted before their content was read, and their source was not traced.
-- `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape).
+- `duplicates` still lists five short pairs in `flow/` (the supply-pin check of the placement and scan stages, the corner library reads of the repair stage, and three of the same shape). Against the release 1.0 documents' commit (`duplicates --change --base 196ceaa`) it lists 20 more pairs with a side in release 1.1's additions, mostly the reset-race bench's port lists and sweep loops beside the other benches, the kit-model preamble that `scripts/reset_race.sh` shares with the hazard and four-state scripts, and the two make targets that run the bench on an edited copy. They were not merged.
 - DRT-1010 (wires read as diagonal when a new session reroutes the final database) was not met by release 1.1's ECO route, which reroutes every net that it touches from removed wires, nor in its trials on the route stage's database. Its cause was not found: the final database holds no diagonal segment by its own wire decoder, and the pattern that the seventh pass's run record named (a later path starting on an extended point) is in 521 nets of the route stage's database without stopping the router. The ECO run record gives the trials.
 
 ## Release 1.0
