@@ -163,7 +163,7 @@ Both resets can be asserted at any time without a clock. Each is released inside
    * - ``ring_rst_n`` alone
      - the ring node drops words and forwards nothing until the first frame start after the release, a request that the core applies by the second ``clk`` edge after the fall is applied whole and later ones are dropped, lookups go on with the registers and tables as they stand
 
-Release 1.1 lets each reset reach the other domain's end of the crossing only at that domain's clock edges, through two plain flops on each side, so a request is applied whole or dropped at any instant of either reset, and the ring master needs no rule on when to assert ``ring_rst_n``. A core reset shorter than two ``ring_clk`` cycles may pass with no frame refused, and a frame accepted then is handled as usual. The interface chapter gives the edge counts (``Resets and modes``). Release 1.0 cleared the core end of the crossing from ``ring_rst_n`` without a clock, and a ring reset that fell within a ``clk`` cycle of the core's capture of a request could apply a wrong register write in that release.
+Release 1.1 lets each reset reach the other domain's end of the crossing only at that domain's clock edges, through two plain flops on each side, so a request is applied whole or dropped at any instant of either reset, and the ring master needs no rule on when to assert ``ring_rst_n``. A core reset shorter than two ``ring_clk`` cycles refuses only the frames whose word 0 falls in its refusal window, which may be none, and a frame accepted then is handled as usual. The interface chapter gives the edge counts (``Resets and modes``). Release 1.0 cleared the core end of the crossing from ``ring_rst_n`` without a clock, and a ring reset that fell within a ``clk`` cycle of the core's capture of a request could apply a wrong register write in that release.
 
 The tables are not reset and hold unknown words after power-up. After both resets the ring master must write every word of the four trie levels to 0, then the port and protocol table and translation action table words that the rules reach, with XAT word 0 (the no-match action) among them, then the rules, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER``. It sets ``CONTROL.ENABLE`` (bit 0 at address 0x0000) last, and the lanes take windows from then on. After a core reset alone the tables keep their words, so the master writes the registers again and sets ``ENABLE``. A frame refused with status 3 just after ``rst_n`` is released must be sent again. The interface chapter gives the exact rules.
 

@@ -123,13 +123,13 @@ Lane ``a`` and lane ``b`` have identical ports, and ``x`` stands for either lane
      - out
      - 1
      - ``ring_clk``
-     - 0
+     - 0 from the first ``ring_clk`` edge after the fall
      - a ring word is present
    * - ``ring_out_sof``
      - out
      - 1
      - ``ring_clk``
-     - 0
+     - 0 from the first ``ring_clk`` edge after the fall
      - the word starts a frame
    * - ``ring_out_data``
      - out
@@ -170,7 +170,7 @@ Lanes
 Transfer and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-A window is taken at rising edge n of ``clk`` when ``in_x_valid`` and ``in_x_ready`` are both high before that edge. Its edited window is driven on ``out_x_*`` with ``out_x_valid`` high from edge n+15 to edge n+16, so a sampler at edge n+16 sees it. The latency is exactly 15 cycles for every frame on both lanes, whatever the tables hold. Each lane keeps its frames in order. ``out_x_valid`` is high for exactly one cycle for each window taken, and low in every other cycle. While ``out_x_valid`` is low, the other output ports carry no meaning.
+A window is taken at rising edge n of ``clk`` when ``in_x_valid`` and ``in_x_ready`` are both high before that edge. A window that is not taken may be withdrawn or changed. Its edited window is driven on ``out_x_*`` with ``out_x_valid`` high from edge n+15 to edge n+16, so a sampler at edge n+16 sees it. The latency is exactly 15 cycles for every frame on both lanes, whatever the tables hold. Each lane keeps its frames in order. ``out_x_valid`` is high for exactly one cycle for each window taken, and low in every other cycle. While ``out_x_valid`` is low, the other output ports carry no meaning.
 
 ``in_a_ready`` follows ``CONTROL.ENABLE`` one ``clk`` cycle later, and is low while the core is in reset. Clearing ``ENABLE`` stops new windows only, and frames already taken leave as usual. ``in_b_ready`` is the same, except that it is low for one cycle for each table access (see `Table accesses and the lane-B slot`_). With both lanes offered a window in every cycle and no table access, the block takes two windows per cycle.
 
@@ -703,7 +703,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``rst_n`` low
      - ``in_x_ready`` and ``out_x_valid`` are low, frames in flight are lost, and ``CONTROL``, ``WRITE_COUNT``, ``ROOT``, ``PORT_DEFAULT`` and ``MATCHER`` hold their reset values. Tables are unchanged. Ring words are still passed on. A frame for the VTU whose word 0 is taken from the fourth ``ring_clk`` edge after ``rst_n`` falls up to the fourth edge after its release is refused (status 3). One taken at the third edge after the fall or at the fifth after the release may be refused, and one taken earlier or later is not refused for the reset. A request in the crossing is dropped. When a pulse shorter than one ``clk`` period ends before the core has seen it, a register write that is already in the decode may instead be applied whole at the third ``clk`` edge.
    * - ``rst_n`` released
-     - The lanes stay closed until the master sets ``ENABLE``. Frames for the VTU are refused up to the fourth ``ring_clk`` edge after the release, as above, so a reset shorter than two ``ring_clk`` cycles may refuse no frame.
+     - The lanes stay closed until the master sets ``ENABLE``. Frames for the VTU are refused up to the fourth ``ring_clk`` edge after the release, as above, so a reset shorter than two ``ring_clk`` cycles refuses only the frames whose word 0 falls in that window, which may be none.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` and ``ring_out_sof`` are low from the next ``ring_clk`` edge, and ring words are dropped. A request in the crossing is dropped unless the core has applied it or given it its slot (see below). The read number and the readback register are cleared. Lookups go on with the registers and tables as they stand.
    * - ``ring_rst_n`` released
