@@ -28,7 +28,7 @@ SDC := constraints/vtu_func.sdc constraints/vtu_shift.sdc constraints/vtu_common
 PIN_ORDERS := floorplan/west.pins floorplan/east.pins floorplan/south.pins
 
 
-.PHONY: eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case reset-race-echo-case reset-race-sender-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: write-burst write-burst-released write-burst-case eco-scan-case eco-rtl eco-tb eco-synth eco-stage eco-final eco-gds eco-views ci bench xcheck xcheck-eco hazard hazard-eco hazard-case hazard-eco-case reset-race reset-race-released reset-race-case reset-race-echo-case reset-race-sender-case kit synth floorplan pdn gpl place scan cts grt route antenna eco final gds views flow-check check-clock check-clock-case check-clock-split-case check-kit check-floorplan check-floorplan-case clean-flow FORCE
 FORCE:
 
 kit: $(KIT)/kit.done
@@ -350,10 +350,44 @@ reset-race-case: eco-rtl
 	    grep -m1 "^MISS $$name " $$log; \
 	done < tests/cases/reset_race_wrong_expectations
 
+# Write burst: back-to-back XAT write frames with ring_clk a little fast
+# against clk. The patched copy must post every accepted write, and the
+# released rtl/ must lose some.
+write-burst: eco-rtl
+	DESIGN=eco/design.json OUT=build/write_burst/eco scripts/write_burst.sh
+
+write-burst-released:
+	mkdir -p build/write_burst
+	if OUT=build/write_burst/released scripts/write_burst.sh > build/write_burst/released.log 2>&1; then \
+	    echo "released RTL passed the write-burst bench"; exit 1; fi
+	grep "^MISS \(write_count\|readback\) " build/write_burst/released.log | head -6 | grep "^MISS"
+
+# Every check of the write-burst bench must fail on the wrong expectation that
+# its line of the case file passes to the bench.
+write-burst-case: eco-rtl
+	mkdir -p build/write_burst/case
+	line=0; \
+	while read -r name arguments; do \
+	    line=$$((line + 1)); \
+	    log=build/write_burst/case/case_$$line.log; \
+	    if DESIGN=eco/design.json OUT=build/write_burst/case/run_$$line scripts/write_burst.sh $$arguments +wrong=$$name > $$log 2>&1; then \
+	        echo "write-burst bench passed a wrong expectation of $$name ($$arguments)"; exit 1; fi; \
+	    grep -m1 "^MISS $$name " $$log; \
+	done < tests/cases/write_burst_wrong_expectations
+
+# The scan-shift check must fail on the ECO database with release 1.0's chain
+# list, which lacks the flops that the ECO adds.
+eco-scan-case:
+	if SCAN_DB=$(ECO_FLOW)/final.odb SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_OUT=build/eco/scan_case \
+	    scripts/scan_shift.sh > build/eco/scan_case.log 2>&1; then \
+	    echo "scan-shift check passed the ECO database with release 1.0's chain list"; exit 1; fi
+	grep "^not in the chain list\|^SCAN SHIFT" build/eco/scan_case.log
+
 # Release 1.1: the patched copies of the RTL and of the bench, from the
 # released rtl/ and tb/ and the patches in eco/; rtl/ and tb/ stay as released
 ECO := build/eco
-ECO_PATCHES := eco/ring_reset.patch
+ECO_PATCHES := eco/ring_reset.patch eco/write_crossing.patch
+ECO_SDC := constraints/vtu_ring_eco_func.sdc constraints/vtu_ring_eco_shift.sdc
 ECO_BENCH_PATCHES := eco/bench.patch
 RTL_ALL := $(wildcard rtl/*.sv)
 TB_ALL := $(wildcard tb/*.sv)
@@ -397,7 +431,7 @@ $(ECO_FLOW)/synth/vtu.v: $(ECO_FLOW)/synth.hash | $(KIT)/kit.done
 
 # ECO stage on the released final database, which it only reads
 $(ECO_FLOW)/eco.hash: $(FLOW)/final.hash FORCE
-	$(call stamp,$< eco/ring_reset.patch flow/ring_eco.tcl flow/ring_eco_neighbours.py flow/ring_eco_route.tcl flow/routing.tcl flow/corners.tcl flow/common.tcl)
+	$(call stamp,$< $(ECO_PATCHES) $(ECO_SDC) flow/ring_eco.tcl flow/ring_eco_neighbours.py flow/ring_eco_route.tcl flow/routing.tcl flow/corners.tcl flow/common.tcl)
 
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash | $(FLOW)/final.odb
 	@mkdir -p $(ECO_LOGS)
@@ -425,7 +459,7 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco.odb | $(ECO_ROOT)/build/flow
 	        $(OPENROAD) flow/extract.tcl > $(ECO_LOGS)/extract_$${corner%:*}.log 2>&1 || { tail -20 $(ECO_LOGS)/extract_$${corner%:*}.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	    TIMING_ODB=$@ TIMING_SPEF=$(ECO_FLOW)/final TIMING_MODE=$$mode TIMING_REPORT=$(ECO_FLOW)/final_$$mode.rpt \
+	    CONSTRAINTS=vtu_ring_eco TIMING_ODB=$@ TIMING_SPEF=$(ECO_FLOW)/final TIMING_MODE=$$mode TIMING_REPORT=$(ECO_FLOW)/final_$$mode.rpt \
 	        $(OPENROAD) flow/timing.tcl > $(ECO_LOGS)/final_$$mode.log 2>&1 || { tail -20 $(ECO_LOGS)/final_$$mode.log; exit 1; }; \
 	    head -5 $(ECO_FLOW)/final_$$mode.rpt; \
 	done
@@ -436,16 +470,16 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/stream.py
 	    -r flow/stream.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 	@tail -3 $(ECO_LOGS)/gds.log
 
-$(ECO)/views/vtu.lef: $(ECO_FLOW)/final.gds flow/views.tcl flow/corners.tcl $(SDC) $(PIN_ORDERS) flow/kit_view.tcl | $(ECO_ROOT)/build/flow
+$(ECO)/views/vtu.lef: $(ECO_FLOW)/final.gds flow/views.tcl flow/corners.tcl $(SDC) $(ECO_SDC) $(PIN_ORDERS) flow/kit_view.tcl | $(ECO_ROOT)/build/flow
 	rm -rf $(ECO)/views/*
 	cp $(ECO_FLOW)/final.gds $(ECO)/views/vtu.gds
 	cp $(PIN_ORDERS) flow/kit_view.tcl $(ECO)/views/
 	cd $(ECO_ROOT) && for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$corner.log 2>&1 \
+	    CONSTRAINTS=vtu_ring_eco VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(CURDIR)/$(ECO_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	cd $(ECO_ROOT) && for mode in func shift; do \
-	    VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$mode.log 2>&1 \
+	    CONSTRAINTS=vtu_ring_eco VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views_$$mode.log 2>&1 \
 	        || { tail -20 $(CURDIR)/$(ECO_LOGS)/views_$$mode.log; exit 1; }; \
 	done
 	cd $(ECO_ROOT) && $(OPENROAD) flow/views.tcl > $(CURDIR)/$(ECO_LOGS)/views.log 2>&1 || { tail -20 $(CURDIR)/$(ECO_LOGS)/views.log; exit 1; }

@@ -560,7 +560,9 @@ The ring side numbers posted reads in 8 bits. The first read after a ring reset 
 
 Every bit of the readback register is 0 after a ring reset. A read's answer is in the readback register at most 8 ``ring_clk`` cycles after the edge that takes the read's word 3. With frames back to back, the third frame after a read therefore returns its answer. A read dropped by a core reset clears pending and leaves the data and number unchanged, so the master sees a stale number.
 
-The crossing carries one request at a time, so requests are applied in the order of their frames, and a read returns the effect of every earlier write. A register write is applied at one ``clk`` edge, and a table write at its slot edge. A write has left the crossing at most 3 ``ring_clk`` cycles after the edge that takes its word 3, before the next frame's word 3 can arrive, so back-to-back write frames are all accepted and posted. A read holds the crossing until its answer arrives, and a write or read frame whose word 0 is taken meanwhile is busy. Readback frames are never busy.
+The crossing carries one request at a time, so requests are applied in the order of their frames, and a read returns the effect of every earlier write. A register write is applied at one ``clk`` edge, and a table write at its slot edge. Counting the first ``clk`` edge that samples the request as edge 1, the core answers a write or a register read at edge 5, and a table read at edge 21 at the latest (an XAT read). A write has therefore left the crossing at most 3 ``ring_clk`` cycles after the edge that takes its word 3, before the next frame's word 3 can arrive, so back-to-back write frames are all accepted and posted. A table write then waits in the core for its slot edge, and the request after it stays in the crossing until that edge. A read holds the crossing until its answer arrives, and a write or read frame whose word 0 is taken meanwhile is busy. Readback frames are never busy.
+
+These figures hold while each clock is within 0.1% of its frequency and each of the crossing's two toggle paths is within the 8 ns that the constraints allow it. The table port ends an XAT write, its longest write, 14 ``clk`` cycles after starting it, and starts the next access in that cycle, so back-to-back write frames never queue in the core while four ``ring_clk`` periods exceed 14 ``clk`` periods.
 
 Registers
 ~~~~~~~~~
@@ -681,6 +683,8 @@ The slot edge orders a write against lookups exactly:
    * - lane B, window taken before edge s
      - the old word
 
+With the edges counted as in `Readback`_, an access takes its slot edge at edge 6, between 5 and 6 ``clk`` periods plus the toggle path after the ``ring_clk`` edge that takes its word 3. It is later only while the table port still holds the access before it. That access ends at the edge where its macro takes a write, or two edges after the edge where its macro takes a read, and the next slot edge comes two edges after its end, so at s + 14 after an XAT write with slot edge s. At the clock tolerance above, back-to-back frames never wait for the port.
+
 Lane A's window taken at edge s reads each table in the same cycle as the write, and the core forwards the written word whole to it, because the macro leaves a read of a word being written undefined. A lane-A read of any other word in that cycle gets that word's own value. A table read returns the word as it stands after every write of an earlier slot.
 
 Shared resources and write order
@@ -761,17 +765,17 @@ Each reset clears its own domain asynchronously, apart from the core end of the 
      - Two ``clk`` flops in ``crossing_run``. A request that the ring node posted before it saw a core reset reaches the decode no earlier than the edge at which that level falls, so it is dropped like any other, and the node finds nothing outstanding when it accepts frames again, even after a reset shorter than one ``ring_clk`` cycle.
    * - table port's slot counter (core)
      - answer state, ``table_issued``, answer word (core)
-     - A core reset just before a slot or answer edge can leave the answer state or ``table_issued`` unsettled. Both are overwritten while ``crossing_run`` is low, which follows one or two edges later, and the ring node has seen ``core_run`` fall before the answer toggle can change.
+     - A core reset just before a slot or answer edge can leave the answer state, ``table_issued`` or ``write_waiting`` unsettled. Both are overwritten while ``crossing_run`` is low, which follows one or two edges later, and the ring node has seen ``core_run`` fall before the answer toggle can change.
    * - table port's slot counter (core)
      - macro select (core)
      - The select flop has a whole ``clk`` cycle to settle before the macro samples it, so a table write is whole or cancelled.
    * - either reset
      - core end of the crossing
-     - While ``crossing_run`` is low, the core takes every posted request as answered without applying it, and a table read that is waiting for its slot answer is forgotten. Both ends of the handshake then agree when both domains run.
+     - While ``crossing_run`` is low, the core takes every posted request as answered without applying it, and a table read that is waiting for its answer or a table write that is waiting for its slot is forgotten. Both ends of the handshake then agree when both domains run.
 
 ``scan_mode`` high bypasses every reset synchronizer and deselects every macro, so scan shifting leaves the tables unchanged. ``scan_en`` high shifts the scan chains and opens every clock gate. Both are low in functional mode. In shift mode ``clk`` and ``ring_clk`` both run at 20 MHz.
 
 RTL freeze
 ----------
 
-The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. Commit ``10ae0a4`` added the core registers that capture a ring request before it is decoded, which adds one ``clk`` cycle inside the block and moves no figure of this chapter. Release 1.1 changes the crossing's reset handling by a patch that the build applies to a copy of the released RTL, as `Resets and modes`_ describes. It adds one ``clk`` edge to every answer (the answer toggle follows its word), which leaves the figures of this chapter as they stand at the nominal clocks.
+The RTL that this chapter describes was frozen at commit ``6f67230``. A later change to it needs a reason from a report, a review or a failing test, named in its commit. Commit ``10ae0a4`` added the core registers that capture a ring request before it is decoded, which adds one ``clk`` cycle inside the block and moves no figure of this chapter. Release 1.1 changes the released RTL by two patches that the build applies to a copy of it. The first changes the crossing's reset handling, as `Resets and modes`_ describes, and sends the answer toggle one ``clk`` edge after its word. The second answers a table write at its decode, holds it in the core until its slot edge, and lets the table port start an access in the cycle that ends the one before, so that back-to-back writes are all posted at any offset of the two clocks within their tolerance (`Readback`_).

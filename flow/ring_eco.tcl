@@ -5,7 +5,7 @@ file mkdir $out
 read_db build/flow/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/vtu_func.sdc
+read_sdc constraints/vtu_ring_eco_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -140,12 +140,19 @@ proc buffer_loads {driver pin name net_name} {
     attach $cell X $buffered
 }
 
+# new flops are scan flops on the clock and scan enable of the flop beside
+# them, and are stitched into a chain further down
+proc add_flop {name near} {
+    set flop [add_cell sdfxtp_1 $name $near]
+    attach $flop CLK [pin_net $near CLK]
+    attach $flop SCE [pin_net $near SCE]
+    return $flop
+}
+
 proc add_sync {prefix clock_of input near} {
-    set clock [pin_net $clock_of CLK]
     set signal $input
     foreach stage {0 1} {
-        set flop [add_cell dfxtp_1 "$prefix\\\[$stage\\\]\$_DFF_P_" $near]
-        attach $flop CLK $clock
+        set flop [add_flop "$prefix\\\[$stage\\\]\$_DFF_P_" $clock_of]
         attach $flop D $signal
         set signal [new_net "$prefix\\\[$stage\\\]"]
         attach $flop Q $signal
@@ -256,8 +263,7 @@ foreach iterm [$sent getITerms] {
     $iterm connect $state
 }
 if {$ring_bound != 1} { error "eco: $ring_bound loads of answer_toggle lead to the ring node" }
-set sender [add_cell dfxtp_1 {u_config/answer_toggle$_DFF_P_} $answer]
-attach $sender CLK [pin_net $answer CLK]
+set sender [add_flop {u_config/answer_toggle$_DFF_P_} $answer]
 attach $sender D $state
 attach $sender Q $sent
 
@@ -315,7 +321,222 @@ qualify_input $pending D and2_1 u_ring_node/eco_pending_next $ring_core_run u_ri
 buffer_loads u_ring_reset_core/_7_ Y u_config/eco_ring_rst_buffer u_config/ring_rst_core_buffered
 buffer_loads {u_ring_node/core_run_sync\[1\]$_DFF_P_} Q u_ring_node/eco_core_run_buffer u_ring_node/core_run
 
-# the released scan chains stay as they are, and the new flops are not scanned
+# configuration unit: a table write is answered at its decode and then waits
+# in write_waiting for its slot, which keeps the next request in the crossing
+set decoded_gate {u_config/_8404_}
+set taken_gate {u_table_port/_615_}
+set held_write {u_config/table_write$_DFFE_PN0P_}
+set answer_nand {u_config/_8411_}
+set taken_write_nand {u_config/_8358_}
+set arrived_xor {u_config/_6225_}
+expect_master $decoded_gate nor2_*
+expect_master $taken_gate nor2_*
+expect_master $answer_nand nand3_*
+expect_master $taken_write_nand nand2_*
+expect_master $arrived_xor xor2_*
+set decoded [pin_net $decoded_gate Y]
+set table_taken [pin_net $taken_gate Y]
+set held_write_q [pin_net $held_write Q]
+if {[logic_driver [pin_net $taken_write_nand A]] ne [find_inst $taken_gate] || [pin_net $taken_write_nand B] ne $held_write_q} {
+    error "eco: $taken_write_nand is not the nand of table_taken and the held write"
+}
+if {[pin_net $answer_nand C] ne [pin_net $taken_write_nand Y]} { error "eco: $taken_write_nand does not reach $answer_nand/C" }
+if {[lsort [list [[logic_driver [pin_net $arrived_xor A]] getName] [[logic_driver [pin_net $arrived_xor B]] getName]]] ne [lsort [list $sync_q $seen]]} {
+    error "eco: $arrived_xor is not the xor of request_sync and request_seen"
+}
+
+set waiting_flop [add_flop {u_config/write_waiting$_DFF_P_} $seen]
+set write_waiting [new_net u_config/write_waiting]
+attach $waiting_flop Q $write_waiting
+
+qualify_loads $decoded_gate Y or2_1 u_config/eco_table_request $write_waiting u_config/table_request_held
+set table_request [pin_net {u_table_port/_614_} A]
+
+set write_decoded_n [new_net u_config/write_decoded_n]
+set cell [add_cell nand2_1 u_config/eco_write_decoded $answer_nand]
+attach $cell A $decoded
+attach $cell B $held_write_q
+attach $cell Y $write_decoded_n
+move_pin $answer_nand C $write_decoded_n
+
+set waiting_hold [new_net u_config/write_waiting_hold]
+set cell [add_cell and2b_1 u_config/eco_write_waiting_hold $seen]
+attach $cell A_N $table_taken
+attach $cell B $write_waiting
+attach $cell X $waiting_hold
+set waiting_kept [new_net u_config/write_waiting_kept]
+set cell [add_cell nand2b_1 u_config/eco_write_waiting_kept $seen]
+attach $cell A_N $waiting_hold
+attach $cell B $write_decoded_n
+attach $cell Y $waiting_kept
+set waiting_next [new_net u_config/write_waiting_next]
+set cell [add_cell and2_1 u_config/eco_write_waiting_next $seen]
+attach $cell A $crossing_run
+attach $cell B $waiting_kept
+attach $cell X $waiting_next
+attach $waiting_flop D $waiting_next
+
+set seen_next [new_net u_config/request_seen_next]
+set seen_d [pin_net $seen D]
+move_pin $seen D $seen_next
+set cell [add_cell mux2_1 u_config/eco_request_seen_next $seen]
+attach $cell A0 $seen_d
+attach $cell A1 [pin_net $seen Q]
+attach $cell S $write_waiting
+attach $cell X $seen_next
+
+set arrived [pin_net $arrived_xor X]
+set loads {}
+foreach iterm [$arrived getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+}
+set request_taken [new_net u_config/request_taken]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $request_taken
+}
+touch $arrived
+set cell [add_cell and2b_1 u_config/eco_request_taken $arrived_xor]
+attach $cell A_N $write_waiting
+attach $cell B $arrived
+attach $cell X $request_taken
+
+# table port: an access starts in the cycle that ends the one before, and the
+# held access loads at the slot edge, on table_taken
+set start_gate {u_table_port/_572_}
+set start_inverter {u_table_port/_573_}
+set answered_gate {u_table_port/_593_}
+set write_done_gate {u_table_port/_600_}
+set request_inverter {u_table_port/_614_}
+set not_two_gate {u_table_port/_594_}
+set count_zero_gate {u_table_port/_571_}
+set count_flop {u_table_port/slot_count\[0\]$_DFFE_PN0P_}
+expect_master $start_gate nand2_*
+expect_master $start_inverter inv_*
+expect_master $answered_gate nand2_*
+expect_master $write_done_gate nand2_*
+expect_master $request_inverter inv_*
+expect_master $not_two_gate nand3_*
+expect_master $count_zero_gate nor2_*
+set start_n [pin_net $start_gate Y]
+set count_zero [pin_net $count_zero_gate Y]
+if {[pin_net $start_gate A] ne $count_zero || [pin_net $start_gate B] ne $table_request} { error "eco: $start_gate is not the nand of count zero and table_request" }
+if {[pin_net $start_inverter A] ne $start_n} { error "eco: $start_inverter does not invert $start_gate" }
+if {[pin_net $request_inverter A] ne $table_request} { error "eco: $request_inverter does not invert table_request" }
+if {[pin_net $taken_gate A] ne [pin_net $request_inverter Y] || [pin_net $taken_gate B] ne [pin_net $not_two_gate Y]} {
+    error "eco: $taken_gate is not the nor of the inverted request and the count-two decode"
+}
+foreach iterm [[pin_net $start_inverter Y] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_buffer $inst] && [[$iterm getMTerm] getName] ne "DE"} { error "eco: start reaches [$inst getName]" }
+}
+
+set done [new_net u_table_port/done]
+set cell [add_cell nand2_1 u_table_port/eco_done $answered_gate]
+attach $cell A [pin_net $answered_gate Y]
+attach $cell B [pin_net $write_done_gate Y]
+attach $cell Y $done
+
+set location [[find_inst $start_gate] getLocation]
+touch $start_n
+touch $count_zero
+touch $table_request
+odb::dbInst_destroy [find_inst $start_gate]
+set cell [add_cell o21ai_1 u_table_port/eco_start $start_inverter]
+$cell setLocation [lindex $location 0] [lindex $location 1]
+attach $cell A1 $count_zero
+attach $cell A2 $done
+attach $cell B1 $table_request
+attach $cell Y $start_n
+
+set taken_n [new_net u_table_port/table_taken_n]
+set cell [add_cell or2_1 u_table_port/eco_taken_n $start_inverter]
+attach $cell A [pin_net $request_inverter Y]
+attach $cell B [pin_net $not_two_gate Y]
+attach $cell X $taken_n
+move_pin $start_inverter A $taken_n
+
+set count_next [new_net u_table_port/slot_count_next0]
+set count_d [pin_net $count_flop D]
+move_pin $count_flop D $count_next
+set cell [add_cell nand2b_1 u_table_port/eco_slot_count_next0 $count_flop]
+attach $cell A_N $count_d
+attach $cell B $start_n
+attach $cell Y $count_next
+
+# scan chains
+# Each group of new flops follows a released flop of its clock in that flop's
+# chain, and the chain list is written again with them and the renamed flop.
+set channel [open build/flow/scan_chains.txt]
+set chain_lines [split [string trim [read $channel]] \n]
+close $channel
+set chain_list {}
+foreach line $chain_lines {
+    if {[string index $line 0] eq "#"} continue
+    lappend chain_list [split $line " "]
+}
+
+proc splice {after flops} {
+    set index -1
+    set position 0
+    foreach line $::chain_list {
+        if {[lindex $line 2] eq $after} { set index $position }
+        incr position
+    }
+    if {$index < 0} { error "eco: $after is in no chain" }
+    lassign [lindex $::chain_list $index] chain order name clock
+    lassign [lindex $::chain_list $index+1] next_chain next_order next_name
+    if {$next_chain ne $chain} { error "eco: $after ends chain $chain" }
+    set previous [pin_net $next_name SCD]
+    foreach flop $flops {
+        attach [find_inst $flop] SCD $previous
+        set previous [pin_net $flop Q]
+    }
+    move_pin $next_name SCD $previous
+    set inserted {}
+    foreach flop $flops { lappend inserted [list $chain 0 $flop $clock] }
+    set ::chain_list [concat [lrange $::chain_list 0 $index] $inserted [lrange $::chain_list $index+1 end]]
+}
+
+set released_answer {u_config/answer_toggle$_DFFE_PN0P_}
+set renamed {}
+foreach line $chain_list {
+    if {[lindex $line 2] eq $released_answer} { lset line 2 $answer }
+    lappend renamed $line
+}
+set chain_list $renamed
+
+set core_flops {}
+foreach group {core_run_sync ring_run_sync node_run_sync} {
+    foreach stage {0 1} { lappend core_flops "u_config/$group\\\[$stage\\\]\$_DFF_P_" }
+}
+lappend core_flops {u_config/answer_toggle$_DFF_P_} {u_config/write_waiting$_DFF_P_}
+splice $seen $core_flops
+splice $pending [list {u_ring_node/core_run_sync\[0\]$_DFF_P_} {u_ring_node/core_run_sync\[1\]$_DFF_P_}]
+
+set channel [open $out/scan_chains.txt w]
+puts $channel "# chain position instance clock"
+set last_chain ""
+foreach line $chain_list {
+    lassign $line chain order name clock
+    if {$chain ne $last_chain} {
+        set position 0
+        set last_chain $chain
+    }
+    puts $channel [join [list $chain $position $name $clock] " "]
+    incr position
+}
+close $channel
+
+set unchained 0
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} { incr unchained }
+}
+if {$unchained} { error "eco: $unchained scan flops have no scan input" }
+puts "eco: [llength $chain_list] flops in the chain list"
+
 global_connect
 
 # placement of the new cells, with every other cell held

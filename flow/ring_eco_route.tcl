@@ -4,7 +4,7 @@ set out build/eco/flow
 read_db $out/eco_placed.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/vtu_func.sdc
+read_sdc constraints/vtu_ring_eco_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

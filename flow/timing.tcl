@@ -4,7 +4,8 @@ set mode $::env(TIMING_MODE)
 read_db $::env(TIMING_ODB)
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/vtu_$mode.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "vtu"}]
+read_sdc constraints/${constraints}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # extracted wires after routing

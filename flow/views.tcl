@@ -1,4 +1,5 @@
 set out build/views
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "vtu"}]
 file mkdir $out
 read_db build/flow/final.odb
 
@@ -22,7 +23,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     # the top would then read hold from the block about 25 ps better.
     rename set_driving_cell {}
     proc set_driving_cell {args} {}
-    read_sdc constraints/vtu_func.sdc
+    read_sdc constraints/${constraints}_func.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name vtu_$corner $out/vtu_$corner.lib
 } elseif {[info exists ::env(VIEW_MODE)]} {
@@ -36,7 +37,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     source flow/corners.tcl
     foreach corner {ss ff} { read_spef -corner $corner build/flow/final_$corner.spef }
     set ::clock_tree_built 1
-    read_sdc constraints/vtu_$mode.sdc
+    read_sdc constraints/${constraints}_$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp -digits 5 $out/vtu_$mode.sdc
 } else {

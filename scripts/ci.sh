@@ -37,6 +37,9 @@ step reset_race make --no-print-directory reset-race
 step reset_race_released make --no-print-directory reset-race-released
 step reset_race_echo make --no-print-directory reset-race-echo-case
 step reset_race_sender make --no-print-directory reset-race-sender-case
+step write_burst make --no-print-directory write-burst
+step write_burst_released make --no-print-directory write-burst-released
+step write_burst_case make --no-print-directory write-burst-case
 step hazard_eco make --no-print-directory hazard-eco
 step four_state_eco make --no-print-directory xcheck-eco
 

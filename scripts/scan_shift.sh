@@ -36,6 +36,19 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells \$physical $netlist
 EOF
 
+# The chain list must name every flop of the netlist once, and nothing else,
+# since the bench below counts each chain's length only.
+awk '$1 ~ /^sky130_fd_sc_hd__(s?e?d|s)f[a-z]*_[0-9]+$/ { name = $2; gsub(/\\/, "", name); print name }' "$netlist" | sort > "$out/netlist_flops.txt"
+grep -v "^#" "$chains" | awk '{ name = $3; gsub(/\\/, "", name); print name }' | sort > "$out/listed_flops.txt"
+[ -s "$out/netlist_flops.txt" ] || fail "no flop found in $netlist"
+if ! cmp -s "$out/netlist_flops.txt" "$out/listed_flops.txt"; then
+  comm -23 "$out/netlist_flops.txt" "$out/listed_flops.txt" | sed -n '1,10s/^/not in the chain list: /p'
+  comm -13 "$out/netlist_flops.txt" "$out/listed_flops.txt" | sed -n '1,10s/^/listed but not a flop of the netlist: /p'
+  uniq -d "$out/listed_flops.txt" | sed -n '1,10s/^/listed twice: /p'
+  fail "the chain list $chains and the flops of $netlist differ"
+fi
+echo "chain list: $(wc -l < "$out/listed_flops.txt") flops, every flop of the netlist once"
+
 # The kit's macro model uses mem before declaring it, which Icarus rejects,
 # so a run-time copy declares it first.
 awk '/^reg \[DATA_WIDTH-1:0\] *mem/ {next} {print} /parameter T_HOLD/ {print "reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' "$sram" > "$out/sram_model.v"

@@ -32,9 +32,11 @@ step floorplan make --no-print-directory check-floorplan PLACED=build/flow/final
 
 eco_steps() {
   step eco_signoff signoff run signoff/vtu_ring_eco.toml --record --out build/signoff/vtu-ring-eco &
-  step eco_scan_shift env SCAN_DB=build/eco/flow/final.odb SCAN_CHAINS=build/flow/scan_chains.txt \
+  step eco_scan_shift env SCAN_DB=build/eco/flow/final.odb SCAN_CHAINS=build/eco/flow/scan_chains.txt \
     SCAN_OUT=build/eco/scan scripts/scan_shift.sh &
+  step eco_scan_case make --no-print-directory eco-scan-case &
   step eco_four_state make --no-print-directory xcheck-eco &
+  step eco_write_burst make --no-print-directory write-burst &
   step eco_hazard make --no-print-directory hazard-eco &
   step eco_reset_race make --no-print-directory reset-race &
   step eco_clock env CLOCK_ODB=build/eco/flow/final.odb CLOCK_SPEF=build/eco/flow/final_ss.spef \
@@ -50,7 +52,7 @@ if [ "$(cat $steps/eco_flow.status)" = pass ]; then
 fi
 wait
 
-names="views signoff scan_shift four_state clock kit_view floorplan eco_flow eco_signoff eco_scan_shift eco_four_state eco_hazard eco_reset_race eco_clock eco_kit_view eco_floorplan"
+names="views signoff scan_shift four_state clock kit_view floorplan eco_flow eco_signoff eco_scan_shift eco_scan_case eco_four_state eco_write_burst eco_hazard eco_reset_race eco_clock eco_kit_view eco_floorplan"
 passed=0
 failed=0
 for name in $names; do

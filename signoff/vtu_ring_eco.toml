@@ -18,11 +18,11 @@ gds = "build/eco/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vtu_func.sdc"]
+sdc = ["constraints/vtu_ring_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vtu_shift.sdc"]
+sdc = ["constraints/vtu_ring_eco_shift.sdc"]
 
 # the kit view carries antenna gate areas on the inputs and drops the
 # 0.04 ns pin slew that no driver meets; the kit ships a typical view only

@@ -1,0 +1,1 @@
+source constraints/vtu_shift.sdc
