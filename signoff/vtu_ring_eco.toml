@@ -1,6 +1,6 @@
-# Release 1.1: the functional ECO that closes the ring-reset race, on the
-# released database. The same limits as release 1.0; the patched copy of the
-# RTL (rtl/ with eco/ring_reset.patch) is the design.
+# Release 1.1: the functional ECO that closes the ring-reset race and posts
+# every accepted write, on the released database. The same limits as release
+# 1.0; the patched copy of the RTL (rtl/ with the patches in eco/) is the design.
 include = "signoff/vtu.limits.toml"
 name = "vtu-ring-eco"
 design = "eco/design.json"
@@ -41,7 +41,7 @@ reason = "the macro's Liberty limits these pins to 0.04 ns, which no driver meet
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "placement replaces every flop by its scan twin with SCE on scan_en, and the chains are stitched after placement"
+reason = "placement replaces every flop by its scan twin with SCE on scan_en, and the chains are stitched after placement; the ECO adds its flops as scan flops stitched into the chains of their clocks"
 
 # crossings
 [[crossing]]
@@ -91,8 +91,8 @@ reason = "every edit adds or removes whole 4-byte tags, so the two low bits of t
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5"]
-except = ["u_config/core_run_sync*", "u_config/ring_run_sync*", "u_config/node_run_sync*", "u_config/answer_toggle*", "u_config/answer_state*", "u_config/_8595_", "u_ring_node/core_run_sync*"]
-reason = "the patch adds eight run flops and the answer sender to the clock tree, removes the clear gate of the core end, and renames the released answer flop to answer_state"
+except = ["u_config/core_run_sync*", "u_config/ring_run_sync*", "u_config/node_run_sync*", "u_config/answer_toggle*", "u_config/answer_state*", "u_config/write_waiting*", "u_config/_8595_", "u_ring_node/core_run_sync*", "u_table_port/_572_"]
+reason = "the patches add eight run flops, the answer sender and write_waiting to the clock tree, remove the clear gate of the core end and the table port's start gate, and rename the released answer flop to answer_state"
 
 [[goal]]
 figure = "cells_added"
