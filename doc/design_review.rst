@@ -162,3 +162,28 @@ The patch that makes the crossing see each reset only at clock edges was reviewe
      - minor
      - Specification only. Both paths are listed with the reason each is safe: the answer state and ``table_issued`` are overwritten while ``crossing_run`` is low, and the select has a whole cycle to settle before the macro samples it.
      - ``make reset-race``, core reset swept across the slot edge and answer edge of a table write and a table read. The sign-off command does not judge reset-domain crossings.
+
+Release 1.1 write crossing
+--------------------------
+
+Two faults of release 1.1 were found after the reset change had been laid out on this session's build and before its release build. R28 is in release 1.0 too, which keeps it. Both are fixed in the same ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - ``clk`` at 13.3347 ns (100 ppm slow) and ``ring_clk`` at 50.000 ns, XAT write frames back to back. The table port held each XAT access for 15 ``clk`` cycles, one frame at the nominal clocks, so requests queued behind it, and a write that waited a cycle was answered after the ``ring_clk`` edge two cycles after its word 3. The ring node then found it outstanding at the next frame's word 3 and did not post that frame, which it had already given status 1. ``WRITE_COUNT`` ended short and the XAT word kept its old value.
+     - serious
+     - ``eco/write_crossing.patch``. A table write is answered at its decode and waits in the core for its slot edge, holding the next request in the crossing. The table port starts an access in the cycle that ends the one before and loads the held access at the slot edge, so an XAT write takes 14 cycles. Release 1.1's constraints hold each toggle path to 8 ns, which the figures need.
+     - ``make write-burst``: 16,000 frames at three clock offsets and 8,000 with ``ring_clk`` 1% fast, none lost. ``make write-burst-released`` shows release 1.0 losing 5 to 605 writes in the same runs, and ``make write-burst-case`` each check failing on a wrong expectation.
+   * - R29
+     - The ECO added nine plain flops (the run synchronizers and the answer sender) outside every scan chain, and its scan-shift step read release 1.0's chain list, which passes while each chain keeps its length.
+     - serious
+     - The ECO adds its flops as scan flops on the scan enable of a neighbouring flop, stitches them into a chain of their clock after that flop and writes its own chain list. The scan-shift check also requires the list to name every flop of the netlist once.
+     - The ECO's scan-shift step on its own list, and ``make eco-scan-case``, which must fail with release 1.0's list.

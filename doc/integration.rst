@@ -146,7 +146,9 @@ The port budgets are measured from the clock's arrival at the block's reference 
 
 The minimum delays are 0, so hold at the ports also rests on the parser and queue manager being clocked at the block's mean arrival. The resets have no input delay, because they are asserted without a clock, and an STA tool lists them as unconstrained inputs.
 
-The ring node adds one ``ring_clk`` cycle between ``ring_in`` and ``ring_out``. Inside the block the ring side posts each request as a toggle, with its address, data and direction held in ``ring_clk`` registers. The toggle crosses into ``clk`` through a two-stage synchronizer. One ``clk`` cycle after it leaves the synchronizer the core captures the held request into core registers, and it decodes that copy in the next cycle. The answer returns the same way, as a toggle and a held word. The block's constraints bound every path between the two clocks to one ``clk`` period (13.333 ns), so the chip has nothing to add for them.
+The ring node adds one ``ring_clk`` cycle between ``ring_in`` and ``ring_out``. Inside the block the ring side posts each request as a toggle, with its address, data and direction held in ``ring_clk`` registers. The toggle crosses into ``clk`` through a two-stage synchronizer. One ``clk`` cycle after it leaves the synchronizer the core captures the held request into core registers, and it decodes that copy in the next cycle. The answer returns the same way, as a toggle and a held word. The block's constraints bound every path between the two clocks to one ``clk`` period (13.333 ns), and release 1.1's hold each of the two toggle paths to 8 ns, so the chip has nothing to add for them.
+
+In release 1.1 the core answers a table write when it decodes it and holds the write until its lane-B slot, and the table port takes an XAT write every 14 ``clk`` cycles, so back-to-back write frames are all posted while each clock is within 0.1% of its frequency. Release 1.0 takes an XAT write every 15 ``clk`` cycles, one ring frame at the nominal clocks, and with ``ring_clk`` a little fast against ``clk`` it silently drops some back-to-back write frames that it has given status 1 (5 to 18 of 16,000 at offsets of 50 to 150 ppm). A master driving release 1.0 must leave an idle ``ring_clk`` cycle between write frames to the VTU.
 
 Resets and bring-up
 -------------------
@@ -170,7 +172,7 @@ The tables are not reset and hold unknown words after power-up. After both reset
 Test
 ----
 
-Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In the release build chains 0 to 15 hold 783 or 784 flops and chain 16 holds 178.
+Every flop is a scan flop, in 17 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``ring_clk``. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan stage cuts the ``clk`` flops into 16 chains of equal length (within one flop), one for each column of the die from west to east, and puts every ``ring_clk`` flop in chain 16. In release 1.0 chains 0 to 15 hold 783 or 784 flops and chain 16 holds 178. Release 1.1's ECO adds its eight ``clk`` flops to chain 8, after the configuration unit's ``request_seen``, and its two ``ring_clk`` flops to chain 16, after the ring node's ``pending``, so chain 8 holds 792 and chain 16 holds 180. Its chain list is ``build/eco/flow/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1

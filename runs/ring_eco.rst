@@ -1,7 +1,7 @@
-Release 1.1: the ring-reset ECO
-================================
+Release 1.1: the ring-reset and write-crossing ECO
+==================================================
 
-Release 1.0 cleared the core end of the ring crossing from ``ring_rst_n`` without a clock, while the registers that a request writes are reset by ``rst_n`` only, and cleared the ring node's request state from ``rst_n`` in the same way. A clear that reached some of those flops before a clock edge and others after it could apply a register or table write with part of its address or data cleared, or complete a read with a stale answer. Release 1.1 closes this as a functional ECO on the released final database. ``rtl/`` stays as released, the change is the patch ``eco/ring_reset.patch`` that ``make eco-rtl`` applies to a copy, and the ECO database has its own sign-off configuration, ``signoff/vtu_ring_eco.toml``.
+Release 1.0 cleared the core end of the ring crossing from ``ring_rst_n`` without a clock, while the registers that a request writes are reset by ``rst_n`` only, and cleared the ring node's request state from ``rst_n`` in the same way. A clear that reached some of those flops before a clock edge and others after it could apply a register or table write with part of its address or data cleared, or complete a read with a stale answer. Release 1.0 also loses back-to-back XAT writes at ordinary clock offsets (below). Release 1.1 closes both as one functional ECO on the released final database. ``rtl/`` stays as released, the changes are the patches ``eco/ring_reset.patch`` and ``eco/write_crossing.patch`` that ``make eco-rtl`` applies to a copy, and the ECO database has its own sign-off configuration, ``signoff/vtu_ring_eco.toml``.
 
 Fault on the released RTL
 -------------------------
@@ -14,6 +14,42 @@ Fault on the released RTL
    MISS answer at 105985.299 ns: core reset at 1.00 ring_clk cycles from the ring_clk edge that takes word 3, answer synchronizer early, the rest late, read of 1a40: the read completed with 003cff96, while 1a40 held 1c3ce396
 
 The first is the race itself: with the held address and data cleared just before the apply edge and the seen toggle just after it, the core writes 0 to ``CONTROL`` (clearing ``ENABLE``) and counts the write. The second is the mirror case on the ring side. ``make reset-race`` runs the same bench on the patched copy and passes, and CI runs both.
+
+Write loss on the released RTL
+------------------------------
+
+The table port held an XAT access for 15 ``clk`` cycles, exactly one four-word frame at the nominal clocks. With ``ring_clk`` slightly fast against ``clk``, requests queued behind the port, a write that waited one cycle was answered after the ``ring_clk`` edge two cycles after its word 3, and the ring node dropped the next frame at its word 3 after giving it status 1. ``make write-burst-released`` runs the write-burst bench (``tb/vtu_write_burst_tb.sv``, XAT write frames back to back, every status checked, then ``WRITE_COUNT`` and every XAT word read back) on the released ``rtl/``. The same bench ran on the patched copy with the reset patch alone, which sends the answer one edge later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` / ``ring_clk`` (ns), frames
+     - lost, ``rtl/``
+     - lost, reset patch alone
+     - lost, both patches
+   * - 13.3347 / 50.000, 16,000
+     - 12
+     - 24
+     - 0
+   * - 13.3333 / 49.9975, 16,000
+     - 5
+     - 11
+     - 0
+   * - 13.3347 / 49.9975, 16,000
+     - 18
+     - 36
+     - 0
+   * - 13.3347 / 49.5, 8,000
+     - 605
+     - 1,211
+     - 0
+
+.. code-block:: text
+
+   MISS write_count after frame 15999: WRITE_COUNT 0x00003e6e, expected 0x3e80, short by 18
+   MISS readback frame 15832 taken at 3167147.936 ns: XAT word 0xd8 reads 0xc3273cd8, expected 0xc2273dd8, it holds the data of frame 15576
+
+Every lost write had status 1. On the patched copy the bench lost nothing at 47 to 49 ns either, and lost writes from 46 ns (8% fast), where four ``ring_clk`` periods fall below the port's 14 ``clk`` cycles.
 
 Change
 ------
@@ -29,6 +65,10 @@ Change
      - The handshake is cleared by the ring reset only. ``core_run`` samples the ring copy of the core reset in two plain ``ring_clk`` flops. It refuses frames, qualifies posting and completion, and clears pending.
    * - ``vtu``
      - ``core_run`` of the ring node goes to the configuration unit.
+   * - ``vtu_config`` (write crossing)
+     - A table write is answered at its decode. ``write_waiting`` then asks the table port for its slot until the slot edge and holds ``request_seen`` and the held request, so the next request stays in the crossing. ``crossing_run`` low clears it.
+   * - ``vtu_table_port`` (write crossing)
+     - An access starts in the cycle that ends the one before (``done``), and the held access is loaded at the slot edge (``table_taken``), since the written word is still forwarded to lane A in the cycle after ``done``. An XAT write takes 14 ``clk`` cycles.
 
 The review before the ECO stage found R24 to R27 (``doc/design_review.rst``). R24, an accepted write lost after a short core reset, was fixed in the patch by the third level of ``crossing_run``; the other three changed the specification.
 
@@ -37,14 +77,14 @@ ECO stage
 
 The stage reads the database that ``make signoff`` builds for release 1.0 (``build/flow/final.odb``) and writes ``build/eco/flow/eco.odb``. Its steps:
 
-1. ``flow/ring_eco.tcl`` takes the fill out and edits the netlist. Where a register's next-state function changed, the patched copy's netlist (synthesised with the released settings into ``build/eco/flow/synth/vtu.v``) differs from the released one only at the nets that the patch names, so the stage makes those edits rather than copying whole cones: the crossing's clear gate becomes a tie cell, which holds the old reset tree high; six run flops and an AND3 make ``crossing_run``; an AND2 qualifies the access decode at the XOR of the seen toggle and the answer; the released answer flop becomes ``answer_state`` with a MUX2 ahead of it, and a new flop sends it; an AND2 clears ``table_issued``; in the ring node two run flops drive the status gates, an AND2 qualifies the not-outstanding net that enables posting and completion, and an AND2 clears pending. It places the 16 new cells with every other cell locked, checks that no released cell moved, and writes ``eco_placed.odb``.
+1. ``flow/ring_eco.tcl`` takes the fill out and edits the netlist. Where a register's next-state function changed, the patched copy's netlist (synthesised with the released settings into ``build/eco/flow/synth/vtu.v``) differs from the released one only at the nets that the patch names, so the stage makes those edits rather than copying whole cones: the crossing's clear gate becomes a tie cell, which holds the old reset tree high; six run flops and an AND3 make ``crossing_run``; an AND2 qualifies the access decode at the XOR of the seen toggle and the answer; the released answer flop becomes ``answer_state`` with a MUX2 ahead of it, and a new flop sends it; an AND2 clears ``table_issued``; in the ring node two run flops drive the status gates, an AND2 qualifies the not-outstanding net that enables posting and completion, and an AND2 clears pending. For the write crossing it adds ``write_waiting`` with its next-state gates (AND2B, NAND2B, AND2), an OR2 that keeps the table request up while a write waits, a NAND2 that answers a decoded table write in place of the released taken term, a MUX2 that holds ``request_seen`` and an AND2B that holds the held request's enable; in the table port it replaces the start gate by an O21AI that also starts on ``done`` (a new NAND2), moves the held access's enable tree from the start to an OR2 of the taken decode, and adds a NAND2B that sets the counter's bit 0 on every start. Every new flop is an ``sdfxtp_1`` on the clock and scan enable of its neighbour, and the stage stitches the configuration unit's eight after ``request_seen`` in chain 8 and the ring node's two after ``pending`` in chain 16, and writes the ECO's chain list (``build/eco/flow/scan_chains.txt``). It places the 30 new cells with every other cell locked, checks that no released cell moved, and writes ``eco_placed.odb``.
 2. ``flow/ring_eco_neighbours.py`` lists the nets whose li1 or met1 wires cross a new cell.
 3. ``flow/ring_eco_route.tcl`` removes the wires of the changed and crossing nets, routes them, repairs antennas on them, and writes ``eco.odb``. ``flow/finish.tcl``, ``flow/extract.tcl``, ``flow/stream.py`` and ``flow/views.tcl`` then run unchanged on it, from ``build/eco/root``, whose ``build/`` points at the ECO's outputs.
 
 Goals
 -----
 
-The goals of ``signoff/vtu_ring_eco.toml`` were set from the patch before the first run. The patch adds 16 cells and removes one gate, and the released answer flop takes the name ``answer_state``, which the frozen check counts as one cell removed and one added: 17 added and 2 removed, with up to a handful of antenna diodes, so at most 40 added and 5 removed. Nothing is resized or moved. The patch changes 29 nets, and up to about 40 more cross the new cells or are ripped up by the router, so at most 300 rerouted.
+The goals of ``signoff/vtu_ring_eco.toml`` were set from the patches before each release build. The reset patch adds 18 cells and removes one gate, the write-crossing patch adds 12 and removes the table port's start gate, and the released answer flop takes the name ``answer_state``, which the frozen check counts as one cell removed and one added: 31 added and 3 removed, with up to a handful of antenna diodes, so at most 40 added and 5 removed. Nothing is resized or moved. The edits change 60 nets, the route step also unroutes about 100 reset nets and the 3 clock trunks, and the first two ECO databases rerouted 40 to 50 crossing nets beside 29 changed ones, so at most 400 rerouted (300 before the write-crossing patch).
 
 Route
 -----

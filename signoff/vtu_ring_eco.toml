@@ -112,4 +112,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 400
