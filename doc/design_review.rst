@@ -181,7 +181,7 @@ Two faults of release 1.1 were found after the reset change had been laid out on
      - ``clk`` at 13.3347 ns (100 ppm slow) and ``ring_clk`` at 50.000 ns, XAT write frames back to back. The table port held each XAT access for 15 ``clk`` cycles, one frame at the nominal clocks, so requests queued behind it, and a write that waited a cycle was answered after the ``ring_clk`` edge two cycles after its word 3. The ring node then found it outstanding at the next frame's word 3 and did not post that frame, which it had already given status 1. ``WRITE_COUNT`` ended short and the XAT word kept its old value.
      - serious
      - ``eco/write_crossing.patch``. A table write is answered at its decode and waits in the core for its slot edge, holding the next request in the crossing. The table port starts an access in the cycle that ends the one before and loads the held access at the slot edge, so an XAT write takes 14 cycles. Release 1.1's constraints hold each toggle path to 8 ns, which the figures need.
-     - ``make write-burst``: 16,000 frames at three clock offsets and 8,000 with ``ring_clk`` 1% fast, none lost. ``make write-burst-released`` shows release 1.0 losing 5 to 605 writes in the same runs, and ``make write-burst-case`` each check failing on a wrong expectation.
+     - ``make write-burst``: 16,000 frames at three clock offsets and 8,000 with ``ring_clk`` 1% fast, none lost. The release 1.1 bench's ``write_burst`` test (256 XAT writes back to back with ``ring_clk`` 1% fast, in every sign-off bench and mutant run) fails with the port's restart at ``done`` taken out. ``make write-burst-released`` shows release 1.0 losing 5 to 605 writes in the same runs, and ``make write-burst-case`` each check failing on a wrong expectation.
    * - R29
      - The ECO added nine plain flops (the run synchronizers and the answer sender) outside every scan chain, and its scan-shift step read release 1.0's chain list, which passes while each chain keeps its length.
      - serious

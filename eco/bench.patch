@@ -1,6 +1,14 @@
 --- tb/vtu_tb.sv
 +++ tb/vtu_tb.sv
-@@ -817,7 +817,9 @@
+@@ -137,6 +137,7 @@
+   initial begin
+     ring_clk = 0;
+     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
++    void'($value$plusargs("ring_ns=%f", ring_period_ns));
+     #(ring_phase_ns);
+     forever #(ring_period_ns / 2.0) ring_clk = !ring_clk;
+   end
+@@ -817,7 +818,9 @@
    bit ring_checking = 0;
    bit ring_reset_at_edge = 1;
    int release_edges = 2;
@@ -11,7 +19,7 @@
    int gap_percent = 0;
    bit ring_trace = 0;
  
-@@ -899,10 +901,12 @@
+@@ -899,10 +902,12 @@
        allowed[STATUS_ACCEPTED] = 1;
        if (ring_cycle <= busy_until) allowed[STATUS_BUSY] = 1;
      end
@@ -26,7 +34,7 @@
    endfunction
  
    function automatic void readback_candidates();
-@@ -939,9 +943,11 @@
+@@ -939,9 +944,11 @@
      bit enabled;
      address = frame_address;
      data = {frame_high, ring_driven.data};
@@ -41,7 +49,7 @@
          read_count++;
        end
        return;
-@@ -1188,8 +1194,11 @@
+@@ -1188,8 +1195,11 @@
        @(posedge ring_clk);
        ring_reset_at_edge = ring_rst_n;
        // core reset as the ring side sees it
@@ -54,7 +62,7 @@
        #1;
        ring_tick();
      end
-@@ -1248,8 +1257,9 @@
+@@ -1248,8 +1258,9 @@
    // resets
    function automatic void core_reset_asserted();
      core_reset_asserted_at = $realtime;
@@ -65,7 +73,7 @@
      for (int lane = 0; lane < 2; lane++) expected[lane].delete();
      for (int i = 0; i < table_queue.size(); i++)
        if (table_queue[i].slot < 0 || table_queue[i].slot > edges) begin
-@@ -2507,6 +2517,7 @@
+@@ -2507,6 +2518,7 @@
      // rst_n alone: in mid-traffic, after odd and even request counts, in a request's crossing, and on a table write
      task run_core_reset();
        logic [31:0] value;
@@ -73,7 +81,7 @@
        setup_tables(16, 256);
        open_lanes();
        start_traffic(TRAFFIC_RULES, 100, 100);
-@@ -2529,8 +2540,8 @@
+@@ -2529,8 +2541,8 @@
          release_core_reset();
          for (int p = 28; p < 32; p++) saved_default[p] = 0;
          // a frame in the first ring cycles after the release, then the reset values
@@ -84,7 +92,7 @@
          if (round % 2 == 1) wait_ring(2);
          ring_read(ADDRESS_WRITE_COUNT, value);
          ring_read(ADDRESS_CONTROL, value);
-@@ -2543,6 +2554,29 @@
+@@ -2543,6 +2555,29 @@
          wait_cycles(100);
        end
  
@@ -114,6 +122,90 @@
        stop_traffic();
        start_traffic(TRAFFIC_RULES, 60, 60);
        for (int t = 0; t < TABLES; t++) cut_table_writes(t, 200 + 14 * t);
+@@ -2958,6 +2993,58 @@
+       wait_cycles(100);
+     endtask
+ 
++    // every XAT word written once by frames back to back under full traffic, then WRITE_COUNT and each word read back
++    task run_write_burst();
++      ring_frame burst [$];
++      int order [256];
++      logic [31:0] sent [256];
++      bit used [logic [31:0]];
++      logic [31:0] value;
++      int count_before;
++      int other;
++      setup_tables(8, 256);
++      open_lanes();
++      start_traffic(TRAFFIC_RULES, 100, 100);
++
++      // words in random order, each with data of its own
++      foreach (order[i]) order[i] = i;
++      for (int i = 255; i > 0; i--) begin
++        other = random.below(i + 1);
++        {order[i], order[other]} = {order[other], order[i]};
++      end
++      foreach (order[i]) begin
++        do value = random_action(-1);
++        while (used.exists(value));
++        used[value] = 1;
++        sent[order[i]] = value;
++        burst.push_back(make_frame(COMMAND_WRITE, VTU_NODE, ADDRESS_XAT + 16'(order[i]), value));
++      end
++
++      // the burst is queued whole, so no ring cycle between its frames is idle. With ring_clk 1% fast a frame lasts
++      // 14.85 clk cycles, and a table port that needs 15 per XAT write falls behind and loses writes.
++      count_before = model.write_count;
++      foreach (burst[i]) queue_frame(burst[i], 4);
++      foreach (burst[i]) begin
++        wait_done(burst[i]);
++        if (burst[i].status != STATUS_ACCEPTED)
++          fail($sformatf("write frame %0d of the burst, to XAT word %0d, has status %0d", i, order[i],
++                         burst[i].status));
++        frames.delete(burst[i].id);
++      end
++      stop_traffic();
++
++      // every accepted write applied
++      ring_read(ADDRESS_WRITE_COUNT, value);
++      if (value != 32'((count_before + burst.size()) % 65536))
++        fail($sformatf("WRITE_COUNT %0d after a burst of %0d writes, expected %0d", value, burst.size(),
++                       (count_before + burst.size()) % 65536));
++      foreach (sent[w]) begin
++        ring_read(ADDRESS_XAT + 16'(w), value);
++        if (value != sent[w]) fail($sformatf("XAT word %0d reads %08h after the burst, sent %08h", w, value, sent[w]));
++      end
++      wait_cycles(100);
++    endtask
++
+     // random rules inserted and deleted under random traffic with gaps, with ring noise
+     task run_random();
+       logic [31:0] value;
+@@ -3019,6 +3106,7 @@
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("frames=%d", frames_per_lane));
+     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
++    void'($value$plusargs("ring_ns=%f", ring_period_ns));
+     void'($value$plusargs("period_ns=%f", period_ns));
+     random = new(longint'(seed));
+     rule_source = new(6, longint'(seed) + 7);
+@@ -3028,7 +3116,7 @@
+     foreach (saved_matcher[i]) saved_matcher[i] = 0;
+     master = null;
+     crossing_cycles = int'(ring_to_cycles(4.0)) + 3;
+-    $display("run %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns from %0.2f ns", test, seed, period_ns, ring_period_ns,
++    $display("run %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.2f ns", test, seed, period_ns, ring_period_ns,
+              ring_phase_ns);
+     runner = new;
+     runner.start();
+@@ -3049,6 +3137,7 @@
+         "random": runner.run_random();
+         "reset_cancel": runner.run_reset_cancel();
+         "ranking": runner.run_ranking();
++        "write_burst": runner.run_write_burst();
+         default: fail($sformatf("no run named %s", names[i]));
+       endcase
+     runner.finish_run();
 --- tb/vtu_hazard_tb.sv
 +++ tb/vtu_hazard_tb.sv
 @@ -789,11 +789,17 @@

@@ -60,12 +60,12 @@
       "+test=collisions,neighbours +ring_phase_ns=7.2",
       "+test=core_reset +ring_phase_ns=12.5",
       "+test=ring_reset +ring_phase_ns=40.1",
-      "+test=edits",
       "+test=readback +ring_phase_ns=31.3",
       "+test=trie +ring_phase_ns=17.0",
       "+test=stalls +ring_phase_ns=22.2",
-      "+test=reset_cancel",
-      "+test=ranking +ring_phase_ns=9.4"
+      "+test=edits,reset_cancel",
+      "+test=ranking +ring_phase_ns=9.4",
+      "+test=write_burst +ring_ns=49.5"
     ]
   },
   "spec": "doc/interface.rst",
