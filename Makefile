@@ -49,11 +49,13 @@ views: build/views/vtu.lef
 
 # Each stage runs again when the content of its inputs changes, whatever the
 # dates say. A stamp holds the hash of the stage's files and of the stamp of
-# the stage before it, and is rewritten only when that hash moves.
+# the stage before it, and is rewritten only when that hash moves. The new
+# hash goes to a file of the shell's own, since the sign-off steps run
+# several makes side by side.
 define stamp
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$(1)) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
+	@cat $(filter-out FORCE,$(1)) | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "$(notdir $@) changed"; fi
 endef
 
 $(FLOW)/kit.hash: FORCE
