@@ -337,7 +337,7 @@ expect_master $arrived_xor xor2_*
 set decoded [pin_net $decoded_gate Y]
 set table_taken [pin_net $taken_gate Y]
 set held_write_q [pin_net $held_write Q]
-if {[logic_driver [pin_net $taken_write_nand A]] ne [find_inst $taken_gate] || [pin_net $taken_write_nand B] ne $held_write_q} {
+if {[logic_driver [pin_net $taken_write_nand A]] ne [find_inst $taken_gate] || [logic_driver [pin_net $taken_write_nand B]] ne [find_inst $held_write]} {
     error "eco: $taken_write_nand is not the nand of table_taken and the held write"
 }
 if {[pin_net $answer_nand C] ne [pin_net $taken_write_nand Y]} { error "eco: $taken_write_nand does not reach $answer_nand/C" }
