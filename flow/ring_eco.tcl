@@ -443,7 +443,7 @@ touch $start_n
 touch $count_zero
 touch $table_request
 odb::dbInst_destroy [find_inst $start_gate]
-set cell [add_cell o21ai_1 u_table_port/eco_start $start_inverter]
+set cell [add_cell o21ai_2 u_table_port/eco_start $start_inverter]
 $cell setLocation [lindex $location 0] [lindex $location 1]
 attach $cell A1 $count_zero
 attach $cell A2 $done
@@ -464,6 +464,12 @@ set cell [add_cell nand2b_1 u_table_port/eco_slot_count_next0 $count_flop]
 attach $cell A_N $count_d
 attach $cell B $start_n
 attach $cell Y $count_next
+
+# The table port's taken decode, a nor2_1, reaches across to the
+# configuration unit, and with write_waiting's load it showed 0.64 ns of slew
+# at ss, so a buffer beside it takes the loads. The new start gate drives the
+# inv_8 of the held access's enable and is an o21ai_2 for the same reason.
+buffer_loads $taken_gate Y u_table_port/eco_taken_buffer u_table_port/table_taken_buffered
 
 # scan chains
 # Each group of new flops follows a released flop of its clock in that flop's
