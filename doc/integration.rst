@@ -107,7 +107,7 @@ Clocks
      - mean 1.097 ns, within 0.123 ns
      - mean 0.621 ns, within 0.035 ns
 
-The clock slew at tt is at most 141.3 ps against the 150 ps limit, at a ``ring_clk`` register of the ring node.
+The clock slew at tt is at most 141.3 ps against the 150 ps limit, at a ``ring_clk`` register of the ring node. Release 1.1's ECO database, in this session's release build, gives an insertion delay of at most 3.257 ns and 0.558 ns of skew at ss over every sink, 0.288 ns of port-register spread about the mean arrival and 145.4 ps of clock slew at tt.
 
 The parser's and queue manager's registers should be balanced to the block's mean arrival at ss, not to 3.5 ns. Each timing model carries the shortest and longest clock tree path of ``clk`` and ``ring_clk`` at its corner, which a chip clock tree tool reads as the block's insertion delay. 
 The port budgets are measured from the clock's arrival at the block's reference register, which is the port register nearest the mean arrival. They assume that the register on the other side is clocked at the same time.

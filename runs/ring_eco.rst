@@ -77,7 +77,7 @@ ECO stage
 
 The stage reads the database that ``make signoff`` builds for release 1.0 (``build/flow/final.odb``) and writes ``build/eco/flow/eco.odb``. Its steps:
 
-1. ``flow/ring_eco.tcl`` takes the fill out and edits the netlist. Where a register's next-state function changed, the patched copy's netlist (synthesised with the released settings into ``build/eco/flow/synth/vtu.v``) differs from the released one only at the nets that the patch names, so the stage makes those edits rather than copying whole cones: the crossing's clear gate becomes a tie cell, which holds the old reset tree high; six run flops and an AND3 make ``crossing_run``; an AND2 qualifies the access decode at the XOR of the seen toggle and the answer; the released answer flop becomes ``answer_state`` with a MUX2 ahead of it, and a new flop sends it; an AND2 clears ``table_issued``; in the ring node two run flops drive the status gates, an AND2 qualifies the not-outstanding net that enables posting and completion, and an AND2 clears pending. For the write crossing it adds ``write_waiting`` with its next-state gates (AND2B, NAND2B, AND2), an OR2 that keeps the table request up while a write waits, a NAND2 that answers a decoded table write in place of the released taken term, a MUX2 that holds ``request_seen`` and an AND2B that holds the held request's enable; in the table port it replaces the start gate by an O21AI that also starts on ``done`` (a new NAND2), moves the held access's enable tree from the start to an OR2 of the taken decode, and adds a NAND2B that sets the counter's bit 0 on every start. Every new flop is an ``sdfxtp_1`` on the clock and scan enable of its neighbour, and the stage stitches the configuration unit's eight after ``request_seen`` in chain 8 and the ring node's two after ``pending`` in chain 16, and writes the ECO's chain list (``build/eco/flow/scan_chains.txt``). It places the 30 new cells with every other cell locked, checks that no released cell moved, and writes ``eco_placed.odb``.
+1. ``flow/ring_eco.tcl`` takes the fill out and edits the netlist. Where a register's next-state function changed, the patched copy's netlist (synthesised with the released settings into ``build/eco/flow/synth/vtu.v``) differs from the released one only at the nets that the patch names, so the stage makes those edits rather than copying whole cones: the crossing's clear gate becomes a tie cell, which holds the old reset tree high; six run flops and an AND3 make ``crossing_run``; an AND2 qualifies the access decode at the XOR of the seen toggle and the answer; the released answer flop becomes ``answer_state`` with a MUX2 ahead of it, and a new flop sends it; an AND2 clears ``table_issued``; in the ring node two run flops drive the status gates, an AND2 qualifies the not-outstanding net that enables posting and completion, and an AND2 clears pending. For the write crossing it adds ``write_waiting`` with its next-state gates (AND2B, NAND2B, AND2), an OR2 that keeps the table request up while a write waits, a NAND2 that answers a decoded table write in place of the released taken term, a MUX2 that holds ``request_seen`` and an AND2B that holds the held request's enable; in the table port it replaces the start gate by an O21AI that also starts on ``done`` (a new NAND2), moves the held access's enable tree from the start to an OR2 of the taken decode, and adds a NAND2B that sets the counter's bit 0 on every start. Every new flop is an ``sdfxtp_1`` on the clock and scan enable of its neighbour, and the stage stitches the configuration unit's eight after ``request_seen`` in chain 8 and the ring node's two after ``pending`` in chain 16, and writes the ECO's chain list (``build/eco/flow/scan_chains.txt``). It places the 31 new cells (with a buffer on ``table_taken``) with every other cell locked, checks that no released cell moved, and writes ``eco_placed.odb``.
 2. ``flow/ring_eco_neighbours.py`` lists the nets whose li1 or met1 wires cross a new cell.
 3. ``flow/ring_eco_route.tcl`` removes the wires of the changed and crossing nets, routes them, repairs antennas on them, and writes ``eco.odb``. ``flow/finish.tcl``, ``flow/extract.tcl``, ``flow/stream.py`` and ``flow/views.tcl`` then run unchanged on it, from ``build/eco/root``, whose ``build/`` points at the ECO's outputs.
 
@@ -105,7 +105,7 @@ Three trials on the released route stage's database (``build/flow/route.odb``, i
    * - the changed, crossing and reset nets unrouted ahead of the global route, with an empty incremental step after it
      - no stop, no marker after six passes
 
-On the final database the route step unrouted 100 reset nets, the 3 clock trunks and 58 changed or crossing nets (161 in all). The detailed router went from 2,060 markers to none in four passes, with no stop on DRT-1231 or DRT-1010. One antenna round placed 4 diodes and routed them with no marker. The step took about 17 minutes on 8 threads, most of it in the global route and the two detailed routes.
+In the release build the route step unrouted 99 reset nets, the 3 clock trunks and 112 changed or crossing nets (214 in all), and the detailed router went from 2,165 markers to none, with no stop and no antenna violation. With the reset patch alone it had unrouted 100 reset nets, the 3 clock trunks and 58 changed or crossing nets (161 in all). The detailed router went from 2,060 markers to none in four passes, with no stop on DRT-1231 or DRT-1010. One antenna round placed 4 diodes and routed them with no marker. The step took about 17 minutes on 8 threads, most of it in the global route and the two detailed routes.
 
 A first run on the final database took the clock trunk rule off for the route instead of rerouting the trunks. The router then rerouted parts of the trunks at the default width (``clk_root_2_out`` went from 905 to 760 um), the ``clk`` arrival at the launch flop of the worst hold path fell from 1.001 to 0.901 ns at ff, and hold dropped to +0.003 ns in the flow's timing. That database was discarded, and the route step now reroutes the trunks under their rule, as the released eco stage does.
 
@@ -114,8 +114,8 @@ DRT-1010
 
 No detailed route of this work, on the route stage's database or on the final one, stopped on a wire read as diagonal. A scan of every wire of the final database with the database's own wire decoder found no diagonal segment. The seventh pass's run record found the reported segment joining the first point of a path that carries an extension to a point of another path of the same net; 521 nets of the route stage's database hold a later path that starts on an extended point, and none of them stopped the router. The cause was therefore not found. The ECO's route starts from wires that it removed itself for every net it reroutes, and it met no DRT-1010.
 
-Timing and checks of the ECO database
--------------------------------------
+Timing of the first ECO database (reset patch alone)
+----------------------------------------------------
 
 From the flow's own extraction (``build/eco/flow/final_func.rpt`` and ``final_shift.rpt``), against the released database built in the same session:
 
@@ -137,8 +137,8 @@ From the flow's own extraction (``build/eco/flow/final_func.rpt`` and ``final_sh
 
 The worst setup path of the ECO database ends at ``u_root/entries[988]`` D, a root register write, which now passes the access decode's new AND2.
 
-Sign-off runs
--------------
+Sign-off runs of the reset patch alone
+--------------------------------------
 
 ``signoff run signoff/vtu_ring_eco.toml`` ran on the first ECO database (scripts of ``0591aa2``) and ended ``SIGNOFF FAIL vtu-ring-eco: 29 passed; failed: electrical, record``. Every check passed but two:
 
@@ -157,10 +157,76 @@ The second ECO database (``7882196``) was built in a clean clone of that commit 
 
 Own checks on the ECO databases: scan shift through all 17 chains passed on both, the clock report gave 3.289 and 3.316 ns of insertion and 0.556 and 0.577 ns of skew at ss (limits 3.5 and 0.6 ns), and the kit view and floorplan checks passed on the first. The hand-off views were written from the first database and were not loaded in a chip-level check.
 
+Release build
+-------------
+
+The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clone beside the project's locked files. Release 1.0's stages were built from an empty ``build/`` at ``9244160`` by ``make gds`` (1 hour 45 minutes on 15 cores), and the content stamps let the later commits of this section reuse them, since none of their inputs changed. Their flow timing equals the release 1.0 build's: setup +0.646 ns at ss, hold +0.108 ns at ff, shift +6.332 ns. Four starts of ``make signoff`` were needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Fix
+   * - ``c165f78``
+     - the ECO's make and release 1.0's view step, side by side, both renamed ``build/flow/synth.hash.new``, and one stopped on the missing file
+     - ``235dd85``: each stamp writes its new hash to a file of its own shell
+   * - ``235dd85``
+     - the ECO stage stopped at its own check of the taken-write gate, whose held-write input the released database buffers (the trial on the tree stage's database had no buffer there)
+     - ``9b51829``: the check follows the net to its flop
+   * - ``9b51829``
+     - ECO stage with no router marker after four passes and no antenna; every own check passed; ``signoff run`` on the ECO failed electrical, 8 pins over the 0.5 ns slew limit at ss on two nets of the table port: ``table_taken`` (a ``nor2_1`` crossing to the configuration unit, 0.636 ns with the new load) and the new start gate's output (``o21ai_1`` into the ``inv_8`` of the held access's enable, 0.514 ns). Setup +0.593 ns at ss and hold +0.088 ns at ff in the flow's timing. The run was stopped before DRC.
+     - ``79c5512``: a ``buf_4`` on ``table_taken`` at its driver and an ``o21ai_2`` start gate
+   * - ``79c5512``
+     - the release build: ECO stage with no router marker after four passes and no antenna violation; 32 cells added (the 31 new and the renamed answer flop), 3 removed, none resized or moved, 295 nets rerouted; ``SIGNOFF PASS`` for both configurations and every own check passing, ``signoff: 18 passed, 0 failed`` in 34 minutes; ``--release`` on the ECO passed
+     -
+
+Release build figures
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 database
+     - ECO database
+   * - setup at ss (sign-off), func
+     - +0.646 ns
+     - +0.591 ns
+   * - hold at ff (sign-off)
+     - +0.087 ns
+     - +0.078 ns
+   * - setup at ss, shift (flow)
+     - +6.332 ns
+     - +6.330 ns
+   * - clock insertion and skew at ss (own report)
+     - 3.215 ns, 0.530 ns
+     - 3.257 ns, 0.558 ns
+   * - clock slew at tt
+     - 141.3 ps
+     - 145.4 ps
+   * - power, IR drop
+     - 104.93 mW, 0.48%
+     - 104.95 mW, 0.48%
+   * - flops in the chain list
+     - 12,720
+     - 12,730 (chain 8 792, chain 16 180)
+   * - mutants, all and control draws
+     - 100%, 90%
+     - 100%, 85% (survivors 92, 95 and 104, README open list)
+
+.. code-block:: text
+
+   SIGNOFF PASS vtu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vtu-ring-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff: 18 passed, 0 failed
+   SIGNOFF PASS vtu-ring-eco: 31 passed; not applicable: rebuilt, levels, faults      (--release)
+
+The write-burst bench passed on the patched copy in the release build (56,000 frames, none lost), and ``make eco-scan-case`` failed the ECO database with release 1.0's chain list, as it must, naming the ten flops that the list lacks and the renamed answer flop.
+
 Not run
 -------
 
-* The release build: ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO and runs both configurations and each design's own checks. It is the first step of the next session.
-* ``signoff run --record`` and ``--release`` on the ECO configuration, and DRC, LVS, gatesim and the bench checks on the second ECO database.
-* A timed simulation of the ECO's final netlist. The reset-race bench runs on RTL, with first-stage resolution forced late where a case needs it.
+* A timed simulation of the ECO's final netlist. The benches run on RTL with ideal synchronizer flops, apart from the reset-race bench's forced late resolution.
+* A chip-level load of release 1.1's views.
 * The informal runs above the nominal ``ring_clk``, which found late read answers above about 21.7 MHz in release 1.0.

@@ -325,7 +325,7 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      -
      - 0 router markers, DRC and LVS clean
      - 0.723
-     - Release 1.1: the ring-reset ECO
+     - Release 1.1: the ring-reset and write-crossing ECO
    * - release 1.1 ECO, second database
      - ``7882196``
      - ECO stage to GDS with a buffer on each run level that crosses the die; ``signoff run`` without bench, coverage, mutants, gatesim, rtl, drc and lvs: 22 passed, goals failed only on the bench figures that the run left out; no slew pin over; clock insertion 3.316 ns, skew 0.577 ns (own report); 19 cells added, 243 nets rerouted
@@ -335,4 +335,14 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      -
      - 0 router markers, DRC and LVS not run
      - 0.723
-     - Release 1.1: the ring-reset ECO
+     - Release 1.1: the ring-reset and write-crossing ECO
+   * - release build, both releases (``make signoff``)
+     - ``79c5512``
+     - release 1.0 rebuilt from an empty ``build/`` (stages built at ``9244160``, the same inputs) and ``SIGNOFF PASS``; release 1.1's ECO with the write crossing and scanned flops, ``SIGNOFF PASS`` and ``--release`` passed; own checks 18 of 18; 32 cells added, 295 nets rerouted
+     - +0.591
+     - 0.000
+     - +0.078 (ff)
+     -
+     - 0 router markers, DRC and LVS clean
+     - 0.723
+     - Release 1.1: the ring-reset and write-crossing ECO

@@ -86,7 +86,8 @@ names = ["out_a_len_delta[0]", "out_a_len_delta[1]", "out_b_len_delta[0]", "out_
 reason = "every edit adds or removes whole 4-byte tags, so the two low bits of the signed length change are always 0"
 
 # the ECO starts from the released final database and changes only what the
-# patch names; see the run record of the ring-reset ECO for the counts
+# patches name; see the run record of the ring-reset and write-crossing ECO
+# for the counts
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
