@@ -72,6 +72,8 @@ Release 1.1 is a functional ECO on release 1.0's final database. `rtl/` and ever
 
 The ECO stage (`make eco-stage`: `flow/ring_eco.tcl`, `flow/ring_eco_neighbours.py`, `flow/ring_eco_route.tcl`) adds 31 cells, removes two gates, renames the released answer flop, makes each of its ten flops a scan flop stitched into a chain of its clock and writes its own chain list (R29), places the new cells with every released cell locked, and reroutes the changed nets, the nets whose wires cross a new cell, the reset nets and the clock trunks. The released finish, extraction, GDS and view scripts then run unchanged on its database (`make eco-views`, into `build/eco/views`). `signoff/vtu_ring_eco.toml` includes the same locked limits, takes the patched copy's netlist as the synthesis netlist for equivalence, and has a frozen table and goals against the released database. `make signoff` builds release 1.0, then the ECO, and runs both configurations and each design's own checks side by side, in 34 minutes once release 1.0's database is built.
 
+Release 1.1 is `79c5512`, at which the release build ran. The commits after it change only documents, `runs/signoff.csv` (release 1.1's rows, written by that run's `--record`), the picture and a comment of the ECO configuration.
+
 ## RTL freeze
 
 The RTL was frozen at `6f67230`. Its netlist has 39,768 cells and 10 macros, with 392,772 um2 of cells by their Liberty areas (400,066 um2 by their LEF outlines, which the floorplan uses) and 1,907,126 um2 of macros. The plan's 45% rule and 3:2 outline then give a core of 2,773.34 by 1,849.60 um inside a die of 2,793.58 by 1,871.36 um, which the floorplan stage sets as fixed figures (`620fe72`). A later RTL change needs a reason from a report, a review or a failing test, named in its commit. One has landed: `10ae0a4` captures the ring's held request into core registers one cycle after its toggle leaves the synchronizer, for the setup miss of the fourth pass's slack report on the ring's register read of `ROOT`. Its netlist has 50 more flops.
