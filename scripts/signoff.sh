@@ -7,6 +7,9 @@ make --no-print-directory gds || { echo "signoff: the flow did not reach GDS"; e
 # The steps read the final databases, so they run side by side: those of
 # release 1.0 on the released database, and the ECO of release 1.1, which
 # starts from that database, with its own steps once its views are written.
+# The ECO steps share the patched copies of the RTL and of the bench, so
+# eco_flow makes both before they start: each step is a make of its own, and
+# makes side by side would each remake a missing copy over the others.
 steps=build/signoff-steps
 rm -rf $steps
 mkdir -p $steps
@@ -46,7 +49,7 @@ eco_steps() {
     FLOORPLAN_LOG=build/eco/flow/logs/check_floorplan.log &
   wait
 }
-step eco_flow make --no-print-directory eco-views eco-synth
+step eco_flow make --no-print-directory eco-rtl eco-views eco-synth
 if [ "$(cat $steps/eco_flow.status)" = pass ]; then
   eco_steps
 fi
