@@ -160,7 +160,7 @@ Own checks on the ECO databases: scan shift through all 17 chains passed on both
 Release build
 -------------
 
-The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clone beside the project's locked files. Release 1.0's stages were built from an empty ``build/`` at ``9244160`` by ``make gds`` (1 hour 45 minutes on 15 cores), and the content stamps let the later commits of this section reuse them, since none of their inputs changed. Their flow timing equals the release 1.0 build's: setup +0.646 ns at ss, hold +0.108 ns at ff, shift +6.332 ns. Four starts of ``make signoff`` were needed:
+The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clone beside the project's locked files, with an empty HOME. The last start, at ``8f4297a``, began from an empty ``build/``: ``make gds`` built release 1.0's stages in 2 hours 19 minutes on 15 cores (local CI ran beside it for its first 10 minutes), and the sign-off steps of both releases took 43 minutes more. Its release 1.0 flow timing equals the release 1.0 build's: setup +0.646 ns at ss, hold +0.108 ns at ff, shift +6.332 ns. The earlier starts reused release 1.0's stages, built from an empty ``build/`` at ``9244160``, through the content stamps. The starts of ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,10 @@ The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clon
      - ECO stage with no router marker after four passes and no antenna; every own check passed; ``signoff run`` on the ECO failed electrical, 8 pins over the 0.5 ns slew limit at ss on two nets of the table port: ``table_taken`` (a ``nor2_1`` crossing to the configuration unit, 0.636 ns with the new load) and the new start gate's output (``o21ai_1`` into the ``inv_8`` of the held access's enable, 0.514 ns). Setup +0.593 ns at ss and hold +0.088 ns at ff in the flow's timing. The run was stopped before DRC.
      - ``79c5512``: a ``buf_4`` on ``table_taken`` at its driver and an ``o21ai_2`` start gate
    * - ``79c5512``
-     - the release build: ECO stage with no router marker after four passes and no antenna violation; 32 cells added (the 31 new and the renamed answer flop), 3 removed, none resized or moved, 295 nets rerouted; ``SIGNOFF PASS`` for both configurations and every own check passing, ``signoff: 18 passed, 0 failed`` in 34 minutes; ``--release`` on the ECO passed
+     - ECO stage with no router marker after four passes and no antenna violation; 32 cells added (the 31 new and the renamed answer flop), 3 removed, none resized or moved, 295 nets rerouted; ``SIGNOFF PASS`` for both configurations and every own check passing, ``signoff: 18 passed, 0 failed`` in 34 minutes; ``--release`` on the ECO passed
+     - ``8f4297a``: the step that builds the ECO makes the patched copies of the RTL and of the bench before the ECO's checks start side by side
+   * - ``8f4297a``
+     - the release build, from an empty ``build/``: the same figures as the start before, to the last digit of every figure in the table below and of ``runs/signoff.csv``; ``SIGNOFF PASS`` for both configurations, ``signoff: 18 passed, 0 failed`` in 2 hours 58 minutes; ``--release`` on the ECO passed
      -
 
 Release build figures

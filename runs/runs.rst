@@ -337,8 +337,8 @@ One row per run that decided something. Timing is the worst slack at ss_100C_1v6
      - 0.723
      - Release 1.1: the ring-reset and write-crossing ECO
    * - release build, both releases (``make signoff``)
-     - ``79c5512``
-     - release 1.0 rebuilt from an empty ``build/`` (stages built at ``9244160``, the same inputs) and ``SIGNOFF PASS``; release 1.1's ECO with the write crossing and scanned flops, ``SIGNOFF PASS`` and ``--release`` passed; own checks 18 of 18; 32 cells added, 295 nets rerouted
+     - ``8f4297a``
+     - every stage built from an empty ``build/``, release 1.0 ``SIGNOFF PASS``; release 1.1's ECO with the write crossing and scanned flops, ``SIGNOFF PASS`` and ``--release`` passed; own checks 18 of 18; 32 cells added, 295 nets rerouted
      - +0.591
      - 0.000
      - +0.078 (ff)

@@ -8,7 +8,7 @@ The picture is release 1.1's final database from the release build (`build/eco/f
 
 ## Targets and results
 
-Figures come from the release build: `make signoff` (`scripts/signoff.sh`) at `79c5512` in a clean clone beside the project's locked files. Release 1.0's stages were built from an empty `build/` at `9244160` by `make gds` in that clone, and the content stamps let the release commit reuse them, since no input of theirs changed; their flow timing equals the release 1.0 build's. The run built release 1.1's ECO from release 1.0's final database, ran `signoff run --record` on both configurations (which wrote release 1.1's rows of `runs/signoff.csv`) and every own check of each design, and ended `signoff: 18 passed, 0 failed`. The ECO's run record ("Release 1.1: the ring-reset and write-crossing ECO", section "Release build") gives the three earlier starts and what stopped each. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
+Figures come from the release build: `make signoff` (`scripts/signoff.sh`) at `8f4297a` in a clean clone beside the project's locked files, from an empty `build/` and with an empty HOME. It built release 1.0's stages from the first (2 hours 19 minutes to GDS on 15 cores), then release 1.1's ECO from release 1.0's final database, ran `signoff run --record` on both configurations and every own check of each design, and ended `signoff: 18 passed, 0 failed` after 2 hours 58 minutes. The `--record` runs left `runs/signoff.csv` unchanged. The ECO's run record ("Release 1.1: the ring-reset and write-crossing ECO", section "Release build") gives the earlier starts. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
@@ -51,14 +51,14 @@ Open, outside the sign-off checks:
 - The global route ends with congested gcells in the header boxes that the root's cells overlap (287 before its repair, as in the fifth to eighth passes), where the plan asks for none. Four placement variants did not clear it (the fifth pass's run record).
 - Mutants that survive the benches: in release 1.0, a lane-B capture of the port table in the empty position of a write slot and the core's copy of the held request on every cycle while the synchronized toggle is 1 (the fifth pass's run record gives the reasoning). In release 1.1 three control mutants survive: the held request's enable stuck at 1, the same copy on every cycle, and the held table access loaded while `table_taken` is low. Each changes the design only when a table write waits for its slot, which needs four `ring_clk` periods shorter than 14 `clk` periods; a scratch test at 45 to 46 ns caught the last, but there the unmutated design also misses the bench's timing and loses writes, so it was not added.
 - 396 `buf_4` cells drive nets with no load (392 on the input window bits that each header pipe passes out through its `input_window` port, 4 on two trie levels' unread `mac_based` outputs; the seventh pass traced them). They were not removed, since the fix changes the netlist.
-- Release 1.0's eco stage (`flow/eco.tcl`) leaves 900-byte files with unreadable names in the checkout's top folder. They are the global router's congestion reports (each lists "violation type: Horizontal congestion" items), written while the stage's later `global_route -end_incremental` calls, which pass no report file, follow one that did, so the router appears to keep a stale file name. The name was not traced inside the tool. `flow/eco.tcl` is an input of release 1.0's stages and was not changed; the release build's checkout was cleaned with `git clean` before `make signoff`.
+- Release 1.0's eco stage (`flow/eco.tcl`) leaves 900-byte files with unreadable names in the checkout's top folder. They are the global router's congestion reports (each lists "violation type: Horizontal congestion" items), written while the stage's later `global_route -end_incremental` calls, which pass no report file, follow one that did, so the router appears to keep a stale file name. The name was not traced inside the tool. `flow/eco.tcl` is an input of release 1.0's stages and was not changed. The release build's clone held four such files after its run, each written during the eco stage.
 - `duplicates` still lists five short pairs in `flow/`, 20 pairs with a side in release 1.1's reset change (`duplicates --change --base 196ceaa`), and 14 more from the write crossing (`--base 9244160`): the write-burst bench's port list and clock set-up beside the other benches, its script's kit-model preamble beside the reset-race script's, and the gate-adding blocks of `flow/ring_eco.tcl`. They were not merged.
 - DRT-1010 (wires read as diagonal when a new session reroutes the final database) was not met by release 1.1's ECO route, which reroutes every net that it touches from removed wires. Its cause was not found (the ECO run record gives the trials).
 - Release 1.1's hand-off views were written by the release build and were not loaded in a chip-level check.
 
 ## Release 1.0
 
-Release 1.0's RTL, constraints, flow scripts and pending list are those of `1361dea`, at which its first release build ran from its first stage to its last. Its stages and their inputs are unchanged since, and this release build rebuilt its database from an empty `build/` with the same figures. The commits after `1361dea` add the hazard, reset-race and write-burst benches, release 1.1's patches, ECO stage, constraints and configuration, the stamps' own temporary files, the optional `CONSTRAINTS` setting of the timing and view scripts (release 1.0 reads its own SDC by default), the check that the chain list names every flop, and the specification's limits file with 38,000 planned cells.
+Release 1.0's RTL, constraints, flow scripts and pending list are those of `1361dea`, at which its first release build ran from its first stage to its last. Its stages and their inputs are unchanged since, and this release build rebuilt its database from an empty `build/` with the same figures. The commits after `1361dea` add the hazard, reset-race and write-burst benches, release 1.1's patches, ECO stage, constraints and configuration, the stamps' own temporary files, the optional `CONSTRAINTS` setting of the timing and view scripts (release 1.0 reads its own SDC by default), the check that the chain list names every flop, the specification's limits file with 38,000 planned cells, and the step of `make signoff` that makes the patched copies before the ECO's checks.
 
 The hand-off is what `make views` builds into `build/views` from the final database: the GDS, a LEF abstract, Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each written in a session of its own, without the ports' driving cells), the final netlist, SPEF at the three corners, plain SDC of the functional and shift modes, the pin orders and the kit view script. The integration notes describe each view, the block's placement, power, clocks, resets and test, and what a chip team meets when it loads them. No view is committed.
 
@@ -70,9 +70,9 @@ Release 1.1 is a functional ECO on release 1.0's final database. `rtl/` and ever
 - The write-crossing patch answers a table write at its decode and holds it in the core, in `write_waiting`, until its slot edge, with the next request left in the crossing, and lets the table port start an access in the cycle that ends the one before, so an XAT write takes 14 `clk` cycles against the 15 that a ring frame lasts (R28).
 - Release 1.1's constraints (`constraints/vtu_ring_eco_*.sdc`) read release 1.0's and hold each handshake toggle path to 8 ns, which the figures of the interface chapter need.
 
-The ECO stage (`make eco-stage`: `flow/ring_eco.tcl`, `flow/ring_eco_neighbours.py`, `flow/ring_eco_route.tcl`) adds 31 cells, removes two gates, renames the released answer flop, makes each of its ten flops a scan flop stitched into a chain of its clock and writes its own chain list (R29), places the new cells with every released cell locked, and reroutes the changed nets, the nets whose wires cross a new cell, the reset nets and the clock trunks. The released finish, extraction, GDS and view scripts then run unchanged on its database (`make eco-views`, into `build/eco/views`). `signoff/vtu_ring_eco.toml` includes the same locked limits, takes the patched copy's netlist as the synthesis netlist for equivalence, and has a frozen table and goals against the released database. `make signoff` builds release 1.0, then the ECO, and runs both configurations and each design's own checks side by side, in 34 minutes once release 1.0's database is built.
+The ECO stage (`make eco-stage`: `flow/ring_eco.tcl`, `flow/ring_eco_neighbours.py`, `flow/ring_eco_route.tcl`) adds 31 cells, removes two gates, renames the released answer flop, makes each of its ten flops a scan flop stitched into a chain of its clock and writes its own chain list (R29), places the new cells with every released cell locked, and reroutes the changed nets, the nets whose wires cross a new cell, the reset nets and the clock trunks. The released finish, extraction, GDS and view scripts then run unchanged on its database (`make eco-views`, into `build/eco/views`). `signoff/vtu_ring_eco.toml` includes the same locked limits, takes the patched copy's netlist as the synthesis netlist for equivalence, and has a frozen table and goals against the released database. `make signoff` builds release 1.0, then the ECO, and runs both configurations and each design's own checks side by side, in 43 minutes once release 1.0's database is built.
 
-Release 1.1 is `79c5512`, at which the release build ran. The commits after it change only documents, `runs/signoff.csv` (release 1.1's rows, written by that run's `--record`), the picture and a comment of the ECO configuration.
+Release 1.1's RTL patches, constraints, flow scripts and sign-off configuration are those of `79c5512`. The release build ran at `8f4297a`, whose other changes are documents, `runs/signoff.csv` (release 1.1's rows), the picture, a comment of the ECO configuration and `scripts/signoff.sh`, in which the step that builds the ECO also makes the patched copies of the RTL and of the bench before the ECO's checks start side by side. The commits after `8f4297a` change only documents.
 
 ## RTL freeze
 
