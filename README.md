@@ -84,7 +84,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants` on both configurations (release 1.0 and the patched copy of release 1.1, side by side), `signoff run --early` on the placed database, the four-state reset check and the hazard bench on both designs, and the reset-race bench: on the patched copy (`make reset-race`), on the released RTL, where it must find the race (`make reset-race-released`), and on the patched copy without the core_run echo and without the answer sender flop, where it must fail (`make reset-race-echo-case`, `make reset-race-sender-case`), and the write-burst bench: on the patched copy (`make write-burst`, back-to-back XAT writes at four clock pairs, none may be lost), on the released RTL, where it must find lost writes (`make write-burst-released`), and with each check's expectation made wrong (`make write-burst-case`). Local CI from a clean clone with an empty HOME passed 15 of 15 steps in 7 minutes. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make hazard` (resets against a request in the crossing, back-to-back writes and resets on clock edges), `make check-clock`, `make eco-rtl` (the patched copies of `rtl/` and `tb/` in `build/eco`), `make eco-synth`, `make eco-stage`, `make eco-final`, `make eco-gds` and `make eco-views` (release 1.1's ECO on the released final database, into `build/eco`), `make hazard-eco`, `make xcheck-eco`, `make reset-race-case` (each check of the reset-race bench on a wrong expectation from `tests/cases/reset_race_wrong_expectations`), `make hazard-eco-case`, `make eco-scan-case` (the scan-shift check on the ECO database with release 1.0's chain list, which must fail), and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`, and `make hazard-case`, which runs the hazard bench once for each line of `tests/cases/hazard_wrong_expectations` with that check's expectation made wrong).
+It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants` on both configurations (release 1.0 and the patched copy of release 1.1, side by side), `signoff run --early` on the placed database, the four-state reset check and the hazard bench on both designs, and the reset-race bench: on the patched copy (`make reset-race`), on the released RTL, where it must find the race (`make reset-race-released`), and on the patched copy without the core_run echo and without the answer sender flop, where it must fail (`make reset-race-echo-case`, `make reset-race-sender-case`), and the write-burst bench: on the patched copy (`make write-burst`, back-to-back XAT writes at four clock pairs, none may be lost), on the released RTL, where it must find lost writes (`make write-burst-released`), and with each check's expectation made wrong (`make write-burst-case`). Local CI from a clean clone of `8f4297a` with an empty HOME passed 15 of 15 steps in 10 minutes, beside the start of the release build. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make hazard` (resets against a request in the crossing, back-to-back writes and resets on clock edges), `make check-clock`, `make eco-rtl` (the patched copies of `rtl/` and `tb/` in `build/eco`), `make eco-synth`, `make eco-stage`, `make eco-final`, `make eco-gds` and `make eco-views` (release 1.1's ECO on the released final database, into `build/eco`), `make hazard-eco`, `make xcheck-eco`, `make reset-race-case` (each check of the reset-race bench on a wrong expectation from `tests/cases/reset_race_wrong_expectations`), `make hazard-eco-case`, `make eco-scan-case` (the scan-shift check on the ECO database with release 1.0's chain list, which must fail), and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`, and `make hazard-case`, which runs the hazard bench once for each line of `tests/cases/hazard_wrong_expectations` with that check's expectation made wrong).
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. On 15 cores this session's release build took 1 hour 45 minutes for release 1.0's stages from synthesis to GDS (49 minutes of it in the eco stage) and 34 minutes for the ECO, its views and both configurations' sign-off steps side by side, with DRC last. The eighth pass's run record gives longer stage times for the first release 1.0 build (5 hours 13 minutes in all); the difference was not looked into.
 
