@@ -8,7 +8,7 @@ The picture is release 1.1's final database from the release build (`build/eco/f
 
 ## Targets and results
 
-Figures come from the release build: `make signoff` (`scripts/signoff.sh`) at `8f4297a` in a clean clone beside the project's locked files, from an empty `build/` and with an empty HOME. It built release 1.0's stages from the first (2 hours 19 minutes to GDS on 15 cores), then release 1.1's ECO from release 1.0's final database, ran `signoff run --record` on both configurations and every own check of each design, and ended `signoff: 18 passed, 0 failed` after 2 hours 58 minutes. The `--record` runs left `runs/signoff.csv` unchanged. The ECO's run record ("Release 1.1: the ring-reset and write-crossing ECO", section "Release build") gives the earlier starts. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
+Figures come from the release build: `make signoff` (`scripts/signoff.sh`) at `8f4297a` in a clean clone beside the project's locked files, from an empty `build/` and with an empty HOME. It built release 1.0's stages from the first (2 hours 15 minutes to GDS on 15 cores), then release 1.1's ECO from release 1.0's final database, ran `signoff run --record` on both configurations and every own check of each design, and ended `signoff: 18 passed, 0 failed` after 2 hours 58 minutes. The `--record` runs left `runs/signoff.csv` unchanged. The ECO's run record ("Release 1.1: the ring-reset and write-crossing ECO", section "Release build") gives the earlier starts. Clock insertion and skew come from `scripts/clock_report.tcl` with the final extraction at ss. Every timing figure of a path that starts or ends at a macro is an estimate, since the SRAM macro has a typical Liberty view only (read at every corner with twice the cells' derate). So are the power and IR figures, which take the macros' power from that view.
 
 | Target | Limit | Release 1.0 | Release 1.1 | State |
 |---|---|---|---|---|
@@ -86,7 +86,7 @@ The test command, which CI runs:
 
 It runs the flow through global placement with its own checks (unconstrained endpoints, unmatched constraint names, illegal macros, floating supplies, floorplan targets, the frozen outline with a case that must fail it, and the kit view), `signoff run --only lock,design,bench,coverage,mutants` on both configurations (release 1.0 and the patched copy of release 1.1, side by side), `signoff run --early` on the placed database, the four-state reset check and the hazard bench on both designs, and the reset-race bench: on the patched copy (`make reset-race`), on the released RTL, where it must find the race (`make reset-race-released`), and on the patched copy without the core_run echo and without the answer sender flop, where it must fail (`make reset-race-echo-case`, `make reset-race-sender-case`), and the write-burst bench: on the patched copy (`make write-burst`, back-to-back XAT writes at four clock pairs, none may be lost), on the released RTL, where it must find lost writes (`make write-burst-released`), and with each check's expectation made wrong (`make write-burst-case`). Local CI from a clean clone of `8f4297a` with an empty HOME passed 15 of 15 steps in 10 minutes, beside the start of the release build. Other targets: `make place` (through timing repair), `make scan`, `make cts`, `make grt`, `make route`, `make antenna` (diodes on the routed database), `make eco` (clock balance and repair on the routed database), `make gds`, `make views`, `make signoff` (the flow to GDS, the views, the whole sign-off with `--record` and the project's own checks), `make bench`, `make xcheck`, `make hazard` (resets against a request in the crossing, back-to-back writes and resets on clock edges), `make check-clock`, `make eco-rtl` (the patched copies of `rtl/` and `tb/` in `build/eco`), `make eco-synth`, `make eco-stage`, `make eco-final`, `make eco-gds` and `make eco-views` (release 1.1's ECO on the released final database, into `build/eco`), `make hazard-eco`, `make xcheck-eco`, `make reset-race-case` (each check of the reset-race bench on a wrong expectation from `tests/cases/reset_race_wrong_expectations`), `make hazard-eco-case`, `make eco-scan-case` (the scan-shift check on the ECO database with release 1.0's chain list, which must fail), and the cases that must make the own checks fail (`make check-clock-case`, `make check-clock-split-case`, `make check-floorplan-case`, and `make hazard-case`, which runs the hazard bench once for each line of `tests/cases/hazard_wrong_expectations` with that check's expectation made wrong).
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. On 15 cores this session's release build took 1 hour 45 minutes for release 1.0's stages from synthesis to GDS (49 minutes of it in the eco stage) and 34 minutes for the ECO, its views and both configurations' sign-off steps side by side, with DRC last. The eighth pass's run record gives longer stage times for the first release 1.0 build (5 hours 13 minutes in all); the difference was not looked into.
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`. `build/` holds everything that is built. The detailed router, the antenna stage and the repair stage take 14 threads, the other stages 8. The release build's durations are under Targets and results and Release 1.1. The eighth pass's run record gives longer stage times for the first release 1.0 build (4 hours 21 minutes from synthesis to GDS, against the release build's time to GDS under Targets and results); the difference was not looked into.
 
 ## Layout of the repository
 
