@@ -160,7 +160,7 @@ Own checks on the ECO databases: scan shift through all 17 chains passed on both
 Release build
 -------------
 
-The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clone beside the project's locked files, with an empty HOME. The last start, at ``8f4297a``, began from an empty ``build/``: ``make gds`` built release 1.0's stages in 2 hours 19 minutes on 15 cores (local CI ran beside it for its first 10 minutes), and the sign-off steps of both releases took 43 minutes more. Its release 1.0 flow timing equals the release 1.0 build's: setup +0.646 ns at ss, hold +0.108 ns at ff, shift +6.332 ns. The earlier starts reused release 1.0's stages, built from an empty ``build/`` at ``9244160``, through the content stamps. The starts of ``make signoff``:
+The release build runs ``make signoff`` (``scripts/signoff.sh``) in a clean clone beside the project's locked files, with an empty HOME. The last start, at ``8f4297a``, began from an empty ``build/``: ``make gds`` built release 1.0's stages in 2 hours 15 minutes on 15 cores (local CI ran beside it from about 6 to about 15 minutes into the build), and the sign-off steps of both releases took 43 minutes more. Its release 1.0 flow timing equals the release 1.0 build's: setup +0.646 ns at ss, hold +0.108 ns at ff, shift +6.332 ns. The earlier starts reused release 1.0's stages, built from an empty ``build/`` at ``9244160``, through the content stamps. The starts of ``make signoff``:
 
 .. list-table::
    :header-rows: 1
